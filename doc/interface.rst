@@ -499,10 +499,11 @@ Legal settings
 
 The accept latency ``L`` is legal from 16 to 255 crossings. At 16 every record
 of a packet has been written before its accept, because records are written
-within 8 crossings. At 255 a packet at the back of a full queue, whose 15
-packets ahead take at most 15 crossings each with ``readout_ready`` high, is
-read before its first record is overwritten (``255 + 240 + 15 < 512``). The
-record window ``W`` is legal from 1 to 7.
+within 8 crossings. At 255 a packet at the back of a full queue waits for the
+packet being sent and the 15 ahead of it, at most 16 packets of 15 crossings
+each with ``readout_ready`` high, and is still read before its first record is
+overwritten (``255 + 240 + 15 < 512``). The record window ``W`` is legal from
+1 to 7.
 
 Control registers
 -----------------
@@ -691,8 +692,9 @@ value. Each reset must be held low for at least 100 ns (8 ``clk`` cycles,
      - as for each
 
 The first access after a reset may come in the first cycle after the
-synchronized reset is released, that is from the third rising edge of the
-domain's clock after the pin rises.
+synchronized reset is released. When the pin rises at least a setup time
+before a rising edge of the domain's clock, that is the cycle after the second
+edge that samples it high, and one cycle later otherwise.
 
 Partition ports
 ---------------

@@ -1,0 +1,180 @@
+Correlator design review
+========================
+
+This table keeps the faults found by working concrete cases through the plan.
+R1 to R14 were found in the first plan and S1 to S5 in the plan as revised,
+and each row gives the failing case, its severity, the fix now in Correlator
+plan and Correlator interface, and the testbench run or implementation check
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 30 14
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1. One track reported in several crossings steals anode stubs
+     - With a stretch of 4, a 6-layer track at half-strip 50 in crossing 100
+       scores the same key in crossings 100 to 103, and four stubs with bunch
+       crossing 100 leave. A second track in crossing 103 then loses its centred
+       anode stub to a leftover copy of the first.
+     - serious
+     - A key is reported only in the crossing in which it becomes new and is
+       then held dead with its neighbours, and an anode entry stays used while
+       it is in the window (Correlator interface, Key selection and Anode
+       window).
+     - ``tracks``
+   * - R2. A neighbouring key's ghost takes the second slot
+     - A straight 6-layer track at half-strip 40 also gives slice 0 a 5-layer
+       candidate at key 39. A real 5-layer track at key 100 ties with it on
+       layers and pattern, loses on the lower key and is dropped.
+     - serious
+     - Neighbour suppression in ``key_select`` and across slice boundaries in
+       ``candidate_merge`` (Correlator interface, Key selection and Candidate
+       merge).
+     - ``tracks``
+   * - R3. The partition channels cannot carry the north-south traffic
+     - The first plan sent about 300 signals through the three channels (the
+       128-bit record north, 128 read bits south, address, configuration,
+       clock and scan), more than their usable tracks. Keeping top cells out of
+       the channels left the strips at 57%.
+     - serious
+     - The record goes north in two 64-bit halves, the queue, read sequencer
+       and word select sit in the band so only the 32-bit stream comes back,
+       the channels hold repeaters only, and the strips are sized for all of
+       the top's logic (Correlator plan, Sizes and outline).
+     - top global route with no overflow, the floorplan check script
+   * - R4. No room north of the SRAMs
+     - With the SRAM row flush with the north edge, the AXI pins,
+       ``control_registers`` and the ties of the port-1 pins on the SRAMs'
+       north edges (``clk1``, ``addr1[1:0]``) had no place.
+     - serious
+     - A north strip above the SRAM row (Correlator plan, Floorplan).
+     - the floorplan check script
+   * - R5. Cores sized from synthesized area
+     - Taps, the clock tree and repair add 7 to 10 points, so a partition core
+       sized for 50% of its synthesized area ends at 57 to 60%.
+     - serious
+     - Utilization is measured on the routed design, and the cores are sized
+       from placed area.
+     - the utilization figures of the routed design, the die-area goal at RTL
+       freeze
+   * - R6. A reset asserted mid-cycle changes signals that the other domain
+       samples
+     - ``axi_rst_n`` falling 0.2 ns before a ``clk`` edge clears the
+       configuration between edges, so the threshold compare and the SRAM read
+       address capture a mix of old and new bits. A core reset during a status
+       read does the same to the read data.
+     - serious
+     - Configuration, status and output registers take a reset that asserts and
+       releases on their own clock (made general by S5), a status access during
+       a core reset answers SLVERR, and each reset has a minimum length.
+     - ``core_reset``, ``axi_reset``, ``both_resets``
+   * - R7. Records outside their window leave unflagged
+     - An accept 20 crossings after a core reset with a latency of 100 reads a
+       record not written since the reset. With a latency of 500, a burst of 16
+       accepts reads records that were overwritten while they waited.
+     - serious
+     - The queue keeps each accept's crossing, the buffer counts the records
+       written since the reset, the header flags a record outside the written
+       window, and the latency register takes only its legal range.
+     - ``readout``
+   * - R8. An accept on a full queue has no defined outcome
+     - With ``readout_ready`` held low, the 17th accept has no place, and the
+       receiver's event count goes out of step without any sign.
+     - serious
+     - The accept is dropped, counted and reported in the next header
+       (Correlator interface, Accept queue).
+     - ``overflow``
+   * - R9. One record per accept misses stubs in a neighbouring crossing's
+       record
+     - A stub stamped with anode crossing 100 whose cathode pattern came one
+       crossing later is stored in record 101.
+     - minor
+     - Each accept streams a programmable window of consecutive records.
+     - ``readout``
+   * - R10. The ranking order is not total
+     - Equal-quality anode stubs at window positions 2 and 4, either side of
+       the centre, had no rule.
+     - minor
+     - The order runs down to the anode entry and the candidates' merge order.
+       Its present form comes from S1.
+     - ``ranking``
+   * - R11. A core reset cuts a packet short
+     - After a header and two words, a core reset clears the stream, and the
+       next packet's words follow with nothing to mark the cut.
+     - minor
+     - The header starts with a marker and carries the accept crossing and the
+       record count, and the specification states the cut.
+     - ``core_reset``
+   * - R12. SRAM gaps too narrow
+     - The first SRAM row left 97.6 um for all three gaps, and logic placed in
+       them overflowed routing at their mouths.
+     - minor
+     - Facing pairs share a wide channel for their port-0 pins, the other gaps
+       keep room for the port-1 ties, and all gaps are soft-blocked
+       (Correlator plan, Floorplan).
+     - top global route with no overflow
+   * - R13. The top's hit registers cannot be gated to alternate cycles
+     - Both beats of a crossing pass them, so a bank enabled every second cycle
+       loses beat 1.
+     - minor
+     - They capture every cycle, and each slice has two 150-bit banks of
+       opposite phase.
+     - ``workload``
+   * - R14. The outline is not 2:1
+     - The SRAM row sets the width and the two utilization targets set the
+       area, so the outline comes out well beyond 2:1. A 2:1 outline at that
+       width leaves the top far below its utilization target.
+     - minor
+     - None. The utilization targets are kept and the departure is derived in
+       Correlator plan, Sizes and outline.
+     - the die-area goal at RTL freeze
+   * - S1. Quality-first ranking swaps anode stubs between two muons
+     - Muon 1 leaves candidate C1 and anode stub A1 of quality 1 in crossing
+       100, and muon 2 leaves C2 and A2 of quality 3 in crossing 102. Ranked by
+       quality first, C1 takes A2 and C2 takes A1, so both stubs carry the
+       other muon's wire group and a bunch crossing 2 off.
+     - serious
+     - Anode entries are taken by distance from the window centre first
+       (Correlator interface, Pair assignment and ranking).
+     - ``ranking``
+   * - S2. Records overwritten after the header was sent leave unflagged
+     - With a latency of 200 and a window of 7, the receiver holds
+       ``readout_ready`` low for 400 crossings after the header. The records
+       are overwritten before they are read, and the header's flag, set when
+       the header left, is clear.
+     - serious
+     - A trailer word ends every packet, with an error flag from the test made
+       when each record is read.
+     - ``readout``
+   * - S3. Dead time stops at slice boundaries
+     - With a threshold of 4 and a stretch of 4, a track reaches 4 layers at
+       key 39 in crossing N, and a late hit brings key 40 to 4 layers in
+       crossing N + 1. Key 40 belongs to slice 1, where it is new and not dead,
+       so the track is reported twice.
+     - serious
+     - Neighbouring slices exchange the report flags of their edge keys for
+       the next crossing's dead time (Correlator interface, Key selection).
+     - ``tracks``
+   * - S4. Queued accepts read the wrong records when the latency or window
+       changes
+     - An accept with a latency of 128 waits behind 15 others, and the latency
+       is written to 16 before its packet starts. A start computed from the
+       register then reads records 112 crossings too late.
+     - serious
+     - The queue stores the start crossing and the record count at the accept.
+     - ``readout``
+   * - S5. Asynchronously cleared logic feeding live output registers can send
+       a corrupt stub
+     - ``rst_n`` falls 0.3 ns before a ``clk`` edge. The coincidence stages
+       clear at once under their asynchronous reset, while the
+       ``correlated_stub`` registers, on the clock-synchronized reset, capture
+       from the half-cleared logic, and a valid stub with cleared fields leaves.
+     - serious
+     - Every reset in a domain comes from one synchronizer that both asserts
+       and releases on the domain's clock.
+     - ``core_reset``, ``axi_reset``, ``both_resets``

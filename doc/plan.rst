@@ -1,0 +1,610 @@
+Correlator plan
+===============
+
+The correlator is the coincidence stage of one chamber's trigger. In every bunch
+crossing it takes the comparator hits of six cathode layers and up to two anode
+stubs, finds cathode track candidates, pairs the best two with anode stubs from
+a short window around their crossing and sends the two best pairs to the sector
+link. A new crossing arrives every two core cycles and the trigger path never
+stalls. Every crossing also leaves a record in a buffer of 512 crossings, from
+which level-1 accepts pull packets out on a 32-bit stream. An AXI4-Lite slave
+holds the configuration and status. Everything seen at the ports and registers
+is specified in Correlator interface, and this plan does not repeat it.
+
+We build the block in sky130 with the sky130_fd_sc_hd cells. The pattern finder
+is hardened once as the partition ``pattern_finder`` and placed four times,
+``u_slice0`` to ``u_slice3`` from west to east. The rest of the trigger path,
+the record buffer with its four ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and
+the control registers are top-level logic in ``correlator``.
+
+Targets
+-------
+
+``clk`` runs at 80.16 MHz, twice the crossing rate, and ``axi_clk`` at
+40.08 MHz. Both come from one generator and we time them together as one
+synchronous domain, so no path between them needs a synchronizer. In scan shift
+both clocks run at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - setup corner
+     - ss, 1.60 V, 100 C, maximum RC, 5% OCV
+   * - hold corners
+     - the setup corner and ff, 1.95 V, -40 C, minimum RC
+   * - clock uncertainty
+     - 0.37 ns setup and 50 ps hold, in ``func`` and ``shift``
+   * - utilization of the routed design
+     - partition 50%, top 44%
+   * - channels between partitions
+     - at most 40 um
+   * - static IR drop
+     - 3% per rail, of which 2% for the top and 1% inside a partition
+   * - latency
+     - at most 15 ``clk`` cycles from the last beat at the pins to the
+       correlated stub at the pins
+   * - throughput
+     - one crossing every two ``clk`` cycles, sustained
+
+The IR limit is split because the drop inside a partition adds to the drop of
+the top's grid in front of it.
+
+Port budgets count from the mean clock arrival at the registers. Inputs are
+driven by ``sky130_fd_sc_hd__buf_2`` and outputs drive 15 fF. The two reset
+inputs are asynchronous and are bounded by a maximum delay of one ``clk``
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in ``func``
+     - pins
+   * - ``hit_data``, ``hit_first``
+     - ``clk``
+     - input 5.6 ns
+     - south, across the partition row
+   * - ``anode_stub``
+     - ``clk``
+     - input 5.0 ns
+     - south, west end
+   * - ``l1a``
+     - ``clk``
+     - input 5.6 ns
+     - south, west end
+   * - ``correlated_stub``
+     - ``clk``
+     - output 6.2 ns
+     - south, east end
+   * - ``readout_data``, ``readout_valid``, ``readout_last``
+     - ``clk``
+     - output 4.4 ns
+     - south, east end
+   * - ``readout_ready``
+     - ``clk``
+     - input 5.6 ns
+     - south, east end
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - input and output 11.2 ns
+     - north, middle
+   * - ``clk``, ``rst_n``
+     -
+     -
+     - south, centre
+   * - ``axi_clk``, ``axi_rst_n``
+     -
+     -
+     - north, centre
+   * - ``test_mode``, ``scan_enable``, ``scan_in``, ``scan_out``
+     - both
+     - 16 ns in and out in ``shift``
+     - south, both ends
+
+Any other input gets 5.6 ns and any other output 6.2 ns.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - placed in
+     - cycles
+   * - ``hit_input``
+     - top
+     - south strip
+     - 1
+   * - ``pattern_finder`` with ``hit_stretch``, ``pattern_layers``,
+       ``key_select``, ``best_two``
+     - partition
+     - partition row
+     - 2 to 8
+   * - ``candidate_merge``
+     - top
+     - south strip, centre
+     - 9
+   * - ``anode_window``
+     - top
+     - south strip, west
+     - feeds 10
+   * - ``coincidence``
+     - top
+     - south strip
+     - 10 to 13
+   * - ``readout_buffer`` with four ``sram_512x32``
+     - top
+     - band and SRAM row, stream registers in the south strip
+     - after 13
+   * - ``control_registers``
+     - top, ``axi_clk``
+     - north strip
+     -
+   * - ``clock_gate``, ``reset_synchronizer``
+     - wrappers
+     - beside their users
+     -
+
+``hit_input`` registers both beats at the pins in every cycle. These are the
+only registers of the trigger path that cannot be gated to alternate cycles,
+because both beats of a crossing pass through them. The unit locks the crossing
+phase on the first ``hit_first`` after a core reset, counts crossings and flags
+phase errors. For slice ``i`` it drives half-strips ``40*i - 5`` to
+``40*i + 44`` of each beat, 150 bits with zeros beyond the chamber's ends, and
+until the lock it holds the slices' ``hit_first`` low and their beats at zero.
+It also samples ``anode_stub`` and ``l1a`` with beat 0 and turns an accepted
+``l1a`` into a pulse with its crossing number for the readout buffer.
+
+``pattern_finder`` is the bulk of the design. Each slice has two 150-bit input
+banks of opposite phase, one for beat 0 and one for beat 1, so the whole
+crossing of 300 bits is present in cycle 2. ``hit_stretch`` keeps a short
+history of each hit bit and ORs it over the programmed stretch.
+``pattern_layers`` checks, for each of the 40 keys and each of the ``PATTERNS``
+patterns, which layers have a stretched hit inside the pattern's range, and
+counts them. With five patterns that is 200 layer counts of six inputs each per
+crossing. ``key_select`` keeps each key's best pattern, tests whether the key is
+new, drops a key that a better eligible neighbour within two keys beats, and
+runs the dead time. It registers the report flags of its two keys at each edge
+as ``dead_west_out`` and ``dead_east_out``. ``best_two`` takes the best two of
+each group of eight keys and then the best two of the slice. Every comparison
+uses the one candidate order of Correlator interface, Candidate order.
+
+The dead time has to cross slice boundaries, because a track near a boundary is
+seen by both slices through the overlap. Without the exchange of edge flags, a
+late hit can push the neighbouring slice's edge key over threshold one crossing
+later and the track is reported twice (Correlator design review, S3). A slice
+uses its neighbours' flags of crossing ``N`` for crossing ``N + 1``, two cycles
+after they are registered, so this is an ordinary one-cycle path between
+neighbouring partitions.
+
+``candidate_merge`` makes the eight slice candidates' keys absolute, drops a
+candidate that a better one of the neighbouring slice beats within two
+half-strips, and keeps the best two. It sits near the centre of the south strip,
+so the end slices have the longest candidate wires.
+
+``anode_window`` is a delay line of 0 to 15 crossings followed by the seven
+positions of the window, both shift registers that advance once per crossing.
+Each of the 14 entries carries a used bit that moves along with it.
+
+``coincidence`` pairs the two merged candidates with anode entries. In cycle 10
+it computes each entry's place in the assignment order and whether it takes
+part. In cycle 11 candidate 0 takes the first entry that takes part, and in
+cycle 12 candidate 1 takes the first of the others, the combined qualities are
+formed and the pairs are put in output order. The ``correlated_stub`` registers
+at the pins capture in cycle 13 and stamp each pair with the wire group and
+bunch crossing of its anode stub. The used bits set for crossing ``N`` must
+reach the take-part flags of crossing ``N + 1``, which enters two cycles later,
+and this loop is why the assignment is kept to two stages.
+
+``readout_buffer`` and ``control_registers`` are described below. The wrappers
+hide the kit cells: ``clock_gate`` holds a ``sky130_fd_sc_hd__sdlclkp`` whose
+test enable is ``scan_enable``, ``reset_synchronizer`` is two flip-flops without
+a clear plus a bypass for ``test_mode``, and ``sram_512x32`` holds one SRAM
+macro with its port 1 tied off.
+
+Pair assignment
+~~~~~~~~~~~~~~~
+
+The order in which candidates take anode entries, and the order in which the
+pairs leave, are given in Correlator interface, Pair assignment and ranking.
+Distance from the window centre comes first on purpose. A candidate's own
+anode stub is normally in the centre, since the anode delay is set to line the
+two up. If the higher anode quality came first instead, a candidate could take
+a better stub from another muon two crossings away, the other muon would then
+take the first one's stub, and both would leave with the wrong bunch crossing
+and wire group. Correlator design review, S1 gives the case. Quality only
+breaks ties between entries at the same distance.
+
+Pipeline and latency
+--------------------
+
+The register stages are listed in Correlator interface, Pipeline and latency.
+Cycles 2 to 8 are inside the partition and the others in the top. A crossing
+needs 13 cycles from its last beat at the pins to its stubs at the pins, so 2
+of the 15 cycles allowed are spare. We keep them for a stage that timing
+closure may need, for example between the hit registers at the pins and the
+slices or after the merge. No stage can be added inside the assignment loop of
+``coincidence``. An added stage changes the interface's table and shows up in
+the bench's latency figure.
+
+Every stage except the hit registers at the pins captures once per crossing
+through its own ``clock_gate``. In a slice the enables come from a shift
+register of ``hit_first``, and in the top from the crossing phase that
+``hit_input`` keeps. Stage ``k + 1`` captures one cycle after stage ``k``, so
+every stage-to-stage path gets exactly one ``clk`` cycle and no path has a
+multicycle exception. Gating the banks this way halves their clock power and
+keeps each stage's value stable for the whole crossing.
+
+Record buffer and readout
+-------------------------
+
+The top builds each crossing's 128-bit record (Correlator interface, Records)
+and sends it north to the band in two 64-bit halves over the crossing's two
+cycles, words 1 and 0 first. The band writes all four SRAMs, one per record
+word, in the first cycle of a crossing and reads one whole record in the
+second. A single port per SRAM is therefore enough at the crossing rate, and
+port 1 of every macro is tied off. Read data is valid after the falling edge of
+the read cycle, so the capture register has half a cycle. The SRAM comes with a
+typical timing view only, so we time it with a 10% derate and every figure that
+rests on it is an estimate.
+
+To decide whether a record is in the written window, the band keeps the last
+crossing written and the number of records written since the core reset,
+saturating at 512. The header's error flag is the result of that test when the
+header is sent, and the trailer's flag collects the test made at each record's
+read. The second test exists because a record can be overwritten after the
+header has left, for example while the receiver holds ``readout_ready`` low
+(Correlator design review, S2).
+
+An accepted ``l1a`` stores its crossing, its start crossing and the record
+window in the accept queue at the time of the accept, so a later change of
+either register cannot make a queued packet read the wrong records
+(Correlator design review, S4). The queue-full outcome and the header and
+trailer formats are in Correlator interface, Accept queue and Packets. The
+fixed markers let a receiver find the next header after a core reset has cut
+a packet short.
+
+The legal range of the accept latency ``L`` follows from the buffer. At the
+low end, the latest record a packet can ask for is crossing ``A - L + 6`` with
+a window of 7. Records are written within 8 crossings, so that record is in the
+buffer by the accept when ``L`` is at least 14, and the floor of 16 leaves two
+crossings of margin. At the high end, a packet is at most 30 words (the header,
+seven records of four words and the trailer), which is 15 crossings at one
+word per cycle. An accept at the back of a full queue waits for the packet
+being sent and the 15 queued ahead of it, at most 16 x 15 = 240 crossings. Its
+first record, crossing ``A - L``, is overwritten by crossing ``A - L + 512``.
+Counting its own packet's 15 crossings as well, the packet is read in time when
+``L + 240 + 15`` is below 512, that is up to ``L`` = 256, and the 8-bit
+register stops at 255.
+
+The stream's output registers sit at the east end of the south strip beside
+their pins, so the stream words travel south through a partition channel and
+``readout_ready`` travels north to the band. That input crosses the partition
+row within its cycle, and it is one of the top paths we watch.
+
+Control registers
+-----------------
+
+``control_registers`` is the only logic on ``axi_clk``. It holds the register
+map of Correlator interface, Control registers. The configuration fields drive
+the core straight from their ``axi_clk`` registers, and the status fields come
+back straight from ``clk`` registers. Both are ordinary synchronous paths of
+one ``clk`` period, and the long ones run from the north strip to the south
+strip and the partitions. The unit also takes the core's synchronized reset, so
+that it can answer a status access with SLVERR while the core is in reset.
+
+Resets
+------
+
+Each clock domain has one ``reset_synchronizer``, and every register with a
+reset in that domain takes its output as the asynchronous clear. The four
+partitions get the core synchronizer's output on their ``rst_n`` ports. The
+synchronizer's two stages have no clear of their own, so its output both
+asserts and releases just after an edge of the domain's clock. The clear
+therefore changes only where a data signal would, it is timed as recovery and
+removal, and no register is cleared between edges while another register of
+the domain captures. A reset that asserted straight from the pin would clear
+part of the logic just before an edge while the output registers captured from
+it, and a half-cleared stub could leave (Correlator design review, S5). In scan
+test ``test_mode`` bypasses both synchronizers.
+
+A core reset alone clears the core's state at once. The trigger pipeline needs
+no flushing. Its valid bits and stage enables clear and stay low until the next
+phase lock, so the data registers behind the closed clock gates, which carry no
+reset, are never used. The SRAM contents stay, but the record count
+restarts, so none of the old records is in the written window. The
+configuration stays in ``control_registers``, which answers status accesses
+with SLVERR until the core leaves reset.
+
+A control reset alone returns the configuration and the AXI slave to their
+reset values. The core reads the configuration fields directly, so it takes
+the reset values at the next crossing boundary. Queued accepts keep the start
+and window they stored, and the trigger path runs on.
+
+Both resets together need no ordering. Each domain clears its own registers
+from its own synchronizer, and the core reads the reset configuration as soon
+as it leaves reset. Correlator interface, Resets lists what each reset clears
+and what every port does while its logic is in reset.
+
+The minimum length of 100 ns is 8 ``clk`` cycles and 4 ``axi_clk`` cycles, so
+a reset pulse spans at least 8 rising edges of ``clk`` and 4 of ``axi_clk``.
+The first of them can find the synchronizer's first stage metastable, so the
+synchronized reset is asserted for at least 7 ``clk`` cycles and 3 ``axi_clk``
+cycles. One cycle would be enough to clear a domain, because every state
+register clears at once and everything else is held by a cleared enable or
+valid bit. The rest of the length covers the paths between the domains. The
+core reset must be seen by ``control_registers`` on at least one ``axi_clk``
+edge, and 7 ``clk`` cycles contain at least 3 of them. The core takes the reset
+configuration at the next crossing boundary, at most two ``clk`` cycles after
+the control reset asserts, so it already uses the reset values when the AXI
+slave accepts its first access. Both clocks must run during a reset, because
+neither synchronizer can assert without its clock.
+
+Clocks and test
+---------------
+
+``clk`` enters at the south centre pin and its tree feeds the top's registers,
+the four partitions' clock pins and the SRAMs. We take each partition's
+insertion delay from its timing views and balance the top's port registers and
+the SRAM clocks against it. Flat timing with the parasitics of both levels
+checks the result. ``axi_clk`` enters at the north centre and feeds only the
+control registers. Since the two clocks are timed as one domain, the
+difference between the long ``clk`` tree and the short ``axi_clk`` tree is skew
+on every configuration and status path.
+
+Scan uses muxed flip-flops (``sky130_fd_sc_hd__sdfrtp`` and ``sdfxtp``). The
+clock gates pass the clock while ``scan_enable`` is high, so every gated bank
+shifts. The assignment of the 24 chains to the partitions and the top is given
+in Correlator interface, Top-level ports. No chain mixes the two clocks, no
+chain ends on a synchronizer's first stage and no chain is longer than 700
+flip-flops.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the south edge northwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, south to north
+     - contents
+   * - south edge
+     - the pins, hits in board order across the partition row
+   * - south strip
+     - ``hit_input``, ``candidate_merge``, ``anode_window``, ``coincidence``
+       and the stream's output registers
+   * - partition row
+     - ``u_slice0`` to ``u_slice3``, all R0, channels of 40 um
+   * - band
+     - record write, accept queue, read sequencer, read capture and word
+       select, under the SRAMs' port-0 pins
+   * - SRAM row
+     - SRAM 0 (MY) and SRAM 1 (R0) facing each other across a 60 um channel,
+       a gap of 20 um, SRAM 2 (MY) and SRAM 3 (R0) across another 60 um
+       channel, and 20 um to each die edge
+   * - north strip, at least 40 um
+     - ``control_registers``, the AXI pins over the middle of the edge and the
+       ties of the SRAMs' port-1 pins
+
+The hit pins run in board order, which is also the order of the half-strips.
+Each half-strip takes three pins, about 18 um of edge, while a slice spends
+about 17.5 um of width per key, so every slice's own hits enter right below it
+and only the five half-strips of overlap on each side come from further away.
+The ``hit_beat`` pins of each partition are on its south edge in the same
+order. ``l1a`` and ``anode_stub`` are at the west end, ``correlated_stub`` and
+the stream at the east end and the test pins at both ends. All partition
+signal pins are on the partition's south edge.
+
+Mirroring SRAM 0 and SRAM 2 puts the port-0 control pins of each pair on the
+two sides of one 60 um channel, and the port-0 data pins on the bottom edge of
+every macro face the band. Port 1 has pins on the east, north and bottom
+edges. They are only tied off, which is what the 20 um gaps and the north strip
+are for. The gaps and channels hold repeaters only and are soft-blocked for
+other cells.
+
+Partitions route on met1 to met4. The top routes signals on met1 to met4 in its
+own area and the channels, and carries its grid on met5. A partition has met1
+rails and met4 straps, with its ``VPWR`` and ``VGND`` pins on met4. The top has
+met1 rails and met4 straps in its own area and met5 straps across the whole
+die, which join the partitions' met4 pins and the SRAMs' ``vccd1`` and
+``vssd1``. The block is fed at both ends of every met5 strap, on the west and
+east edges, and the IR analysis uses those feed points with 6 mA per SRAM on
+``VPWR``.
+
+Sizes and outline
+-----------------
+
+Every size here is a first estimate until it is measured, and the die area is
+fixed from the measured placed areas at RTL freeze. Utilization is the
+standard-cell area, with taps, buffers and the clock tree and without fill and
+decap, over the core area less the partitions, the SRAMs and their keep-outs.
+We count the channels and SRAM gaps as keep-outs, because they take repeaters
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - partition, ``PATTERNS`` = 5
+     - 17,000 cells, about 190,000 um2 with scan
+   * - partition after taps, clock tree and repair
+     - about 225,000 um2
+   * - partition core at 50%
+     - about 450,000 um2, about 700 x 645 um
+   * - top's own logic
+     - 15,000 cells, about 185,000 um2 with scan and about 220,000 um2 after
+       taps, clock tree and repair
+   * - top area needed at 44%
+     - about 500,000 um2
+   * - SRAM
+     - 683.1 x 416.54 um, 1.14 mm2 for all four
+   * - SRAM row with channels and gaps
+     - about 2,910 um
+   * - strips (south, band, north)
+     - about 170 um of full die width
+   * - die
+     - about 2,930 x 1,240 um, 3.6 mm2
+
+The SRAM row sets the width. Four macros take 4 x 683.1 = 2,732.4 um, the two
+channels between facing pairs 2 x 60 = 120 um and the three gaps 3 x 20 =
+60 um, which makes 2,912.4 um. The four partitions and their three 40 um
+channels should fill the same width, so each partition is (2,912 - 120) / 4,
+about 700 um wide, and its 450,000 um2 core is then about 645 um high. The
+partition row is 4 x 700 + 120 = 2,920 um, and with its margins the die is
+about 2,930 um wide.
+
+The utilization targets set the height. The top needs 220,000 / 0.44, about
+500,000 um2, and across 2,930 um that is about 170 um of strips, at least 40 um
+of which is the north strip. The die is then 170 + 645 + 416.5, about 1,232 um
+high, or about 1,240 um with the core margins. Its aspect ratio is about
+2.4:1, not 2:1. A 2:1 die of the same width would be 1,465 um high, its strips
+would grow to about 400 um and 1.18 mm2, and the top would sit near 19%
+utilization (near 16% if the channels and gaps were counted as free area).
+With the SRAMs north of the partitions, no arrangement reaches 2:1 at 50% and
+44%, so we keep the utilization targets and accept the outline.
+
+The partition channels carry all of the top's north-south traffic. A 40 um
+channel holds 86 met2 tracks at 0.46 um and 43 met4 tracks at 0.92 um, so the
+three channels have 387 vertical tracks, of which about 250 remain usable after
+the global router's usual layer adjustments. We plan only half of those, about
+130, for signals. The full record north and a full record read back south
+would need about 256 alone, which is why the record goes north in two 64-bit
+halves, the accept queue, read sequencer and word select sit in the band, and
+only the 32-bit stream with its valid, last and ready signals comes back. The
+configuration going south and the status coming north make up most of the
+rest. The floorplan check script counts the signals through each channel.
+
+Partition port budgets
+----------------------
+
+The partition is timed alone with one set of port budgets, and that one set
+must hold in all four locations, so every budget is taken for the location
+with the longest wire. An input budget is the time used outside the partition
+before the port, the driving register's clock-to-output delay plus the wire. An
+output budget is the time needed after the port, the wire plus whatever logic
+and setup the capturing side has. At ss we count 0.8 ns from clock to output,
+0.5 ns of setup and 1.2 ns per mm of buffered wire. The budgets below are those
+of ``constraints/pattern_finder.func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - other end
+     - wire
+     - budget
+   * - ``hit_beat``
+     - the top's hit registers below the slice
+     - 0.3 mm
+     - input 1.2 ns
+   * - ``hit_first``, ``rst_n``, ``cfg_threshold``, ``cfg_stretch``
+     - the top's registers near the row centre
+     - 1.6 mm
+     - input 2.8 ns
+   * - ``dead_west_in``, ``dead_east_in``
+     - the neighbouring slice
+     - 0.95 mm
+     - input 6.4 ns
+   * - ``dead_west_out``, ``dead_east_out``
+     - the neighbouring slice
+     - 0.95 mm
+     - output 6.9 ns
+   * - ``candidate0``, ``candidate1``
+     - ``candidate_merge`` near the row centre
+     - 1.6 mm
+     - output 10.1 ns
+   * - ``scan_in``
+     - the top's pins
+     - 1.6 mm
+     - input 7.6 ns
+   * - ``scan_out``
+     - the top's pins
+     - 1.6 mm
+     - output 8.2 ns
+
+The hit beats get 0.8 + 0.3 x 1.2, about 1.2 ns, and the signals from the row
+centre 0.8 + 1.6 x 1.2, about 2.8 ns, because 1.6 mm is roughly the distance
+from the centre to the far end of an end slice. The merge needs most of the
+cycle for its wire and its logic, so a slice has 2.0 ns from its clock to its
+candidate pins, and 12.475 - 0.37 - 2.0 leaves 10.1 ns outside. The dead flags
+share one cycle between two partitions around their 1.14 ns of wire. The
+driving slice has 12.475 - 6.9 - 0.37, about 5.2 ns, from its clock to the pin,
+and the receiving slice 12.475 - 6.4 - 0.37, about 5.7 ns, from the pin to its
+setup. With the wire that adds up to 12.05 ns of the 12.1 ns available. The
+scan pins take the top's own 5.6 and 6.2 ns plus 2.0 ns of wire.
+
+The configuration actually comes from ``control_registers`` in the north strip
+and reaches the partitions through the channels, a longer route than the
+1.6 mm assumed for it. The budgets are revised once from flat timing with
+extracted parasitics on both levels, and each instance's port slack is recorded
+before and after. That revision must check this route first.
+
+Size parameter
+--------------
+
+``PATTERNS`` sets how many of the nine patterns of Correlator interface,
+Patterns a slice evaluates. It is legal from 3 to 9 and planned at 5. The
+pattern logic grows with it and the rest of the slice does not, so we set it
+from the cell count measured in trial synthesis against the partition estimate
+above. An odd value keeps every bent pattern together with its opposite.
+
+Verification
+------------
+
+The reference model, ``model/correlator_model.sv``, is written from Correlator
+interface alone. It works crossing by crossing and keeps the stretch, new-key,
+dead-time, anode history and used-bit state, and the record buffer, queue and
+written window. The self-checking top-level testbench compares the design's
+stubs, records and stream words with it in every run. Every run prints the
+latency measured at the pins as ``FIGURE latency_cycles``, and the workload run
+also prints the sustained cycles per crossing as ``FIGURE cycles_per_crossing``,
+which must not exceed 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - sustained random tracks, anode stubs and accepts with ``readout_ready``
+       mostly high over thousands of crossings, the throughput figure and the
+       activity for power
+   * - ``tracks``
+     - single and neighbouring tracks, tracks on each slice boundary and at the
+       chamber's ends, dead time inside a slice and across slice edges
+   * - ``ranking``
+     - anode assignment by distance, ties at equal distance, window mask and
+       anode delay
+   * - ``readout``
+     - lowest and highest legal latency, an illegal latency write, accepts
+       just after a core reset, record windows above one, overwrites flagged in
+       the trailer, latency and window changes while accepts wait
+   * - ``overflow``
+     - a full accept queue, drops counted in the header and in ``STATUS``
+   * - ``core_reset``
+     - core reset alone in mid-traffic and mid-packet, at each phase of the
+       clock pair and in each cycle of an AXI transfer, status access during it
+       and the first access after it
+   * - ``axi_reset``
+     - control reset alone in mid-traffic, at each phase and in each cycle of an
+       AXI transfer, and the first access after it
+   * - ``both_resets``
+     - both resets together at the minimum length from a random state
+   * - ``axi``
+     - colliding write and read, byte strobes, unmapped addresses, status clear
+       against an event, configuration writes during traffic
+   * - ``phase``
+     - missing and extra ``hit_first``
+
+Sign-off runs the same testbench on the RTL and on the netlists. Beside it we
+run a scan shift simulation through every chain, a four-state simulation in
+which no control output is unknown after reset, flat timing across both levels,
+the floorplan check script on the placed design and the utilization figures of
+both levels' routed designs.
