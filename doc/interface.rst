@@ -211,7 +211,9 @@ Patterns
 ``PATTERNS`` patterns are used, numbered from 0, of the nine below. A pattern
 gives each layer a range of half-strip offsets from the key. The pattern finds
 a layer when any stretched hit of that layer lies in its range, and its layer
-count is the number of layers found (0 to 6). A lower pattern number is the
+count is the number of layers found (0 to 6). Layer 2 is the key layer, and
+every pattern takes only the key half-strip there, so a track lights its own
+key with one layer more than the keys beside it. A lower pattern number is the
 better rank. Patterns above 0 come in pairs of opposite bend.
 
 .. list-table::
@@ -227,63 +229,63 @@ better rank. Patterns above 0 come in pairs of opposite bend.
    * - 0
      - -1..1
      - -1..1
-     - -1..1
+     - 0..0
      - -1..1
      - -1..1
      - -1..1
    * - 1
      - -2..0
      - -2..0
-     - -1..1
+     - 0..0
      - -1..1
      - 0..2
      - 0..2
    * - 2
      - 0..2
      - 0..2
-     - -1..1
+     - 0..0
      - -1..1
      - -2..0
      - -2..0
    * - 3
      - -3..-1
      - -2..0
-     - -1..1
+     - 0..0
      - 0..2
      - 1..3
      - 2..4
    * - 4
      - 1..3
      - 0..2
-     - -1..1
+     - 0..0
      - -2..0
      - -3..-1
      - -4..-2
    * - 5
      - -4..-2
      - -3..-1
-     - -1..1
+     - 0..0
      - 0..2
      - 2..4
      - 3..5
    * - 6
      - 2..4
      - 1..3
-     - -1..1
+     - 0..0
      - -2..0
      - -4..-2
      - -5..-3
    * - 7
      - -5..-3
      - -3..-1
-     - -1..1
+     - 0..0
      - 1..3
      - 3..5
      - 5..5
    * - 8
      - 3..5
      - 1..3
-     - -1..1
+     - 0..0
      - -3..-1
      - -5..-3
      - -5..-5
