@@ -618,12 +618,16 @@ Access rules:
 * Any other address answers DECERR, reads with data zero, and writes change
   nothing.
 
-The slave handles one write and one read at a time. It raises
-``s_axi_awready`` and ``s_axi_wready`` together in the cycle in which both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is
-waiting, and ``s_axi_arready`` when ``s_axi_arvalid`` is high and no read
-response is waiting. The response follows in the next cycle and holds until it
-is taken.
+The slave handles one write and one read at a time. In the cycle after one in
+which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write
+response is waiting, it raises ``s_axi_awready`` and ``s_axi_wready`` together
+for one cycle, and the write takes place in that cycle. In the same way it
+raises ``s_axi_arready`` for one cycle in the cycle after one in which
+``s_axi_arvalid`` is high and no read response is waiting. As AXI requires,
+the master holds each valid until its ready. The ready outputs come from
+registers, so no path runs from an AXI input pin to an output pin. The
+response follows in the cycle after the handshake and holds until it is
+taken.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
