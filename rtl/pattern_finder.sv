@@ -5,7 +5,7 @@
 // register of hit_first opens one clock gate per stage, so each stage captures
 // once per crossing and holds its result for both cycles of the crossing.
 module pattern_finder #(
-  parameter int PATTERNS = 5
+  parameter int PATTERNS = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
