@@ -181,11 +181,15 @@ module key_select #(
     end
   end
 
+  // Every stage holds its crossing for two cycles, so the best-pattern
+  // registers are still valid when the group sort captures the reports. The
+  // sort reads them directly instead of through a copy in this stage.
+  assign report_layers = key_layers;
+  assign report_pattern = key_pattern;
+
   // stretch_last is the setting of the crossing whose reports the neighbours
   // send now
   always_ff @(posedge clk_dead) begin
-    report_layers <= key_layers;
-    report_pattern <= key_pattern;
     stretch_last <= stretch_best;
   end
 
