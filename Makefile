@@ -1,0 +1,74 @@
+# Flow of both levels, by stage
+
+all: pattern_finder-views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all FORCE
+
+export TMPDIR := /tmp
+PDK_ROOT ?= /opt/pdk
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+export STAMP_TOOLS := $(shell yosys -V; openroad -version)
+
+# SRAM view without the address and mask slew limit, for the top level
+SRAM_LIB := build/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+$(SRAM_LIB): scripts/sram_lib.sh
+	scripts/sram_lib.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(notdir $@) $@
+
+# pattern_finder
+PF := build/pattern_finder
+PF_SETTINGS := flow/common/settings.tcl flow/pattern_finder/settings.tcl
+PF_OPENROAD := $(PF_SETTINGS) flow/common/open.tcl flow/common/rc.tcl \
+	constraints/pattern_finder.flow.sdc constraints/pattern_finder.func.sdc
+PF_RTL := $(shell cat flow/pattern_finder/rtl.f)
+
+$(PF):
+	mkdir -p $@
+
+$(PF)/1_synth.inputs: FORCE | $(PF)
+	@scripts/stamp.sh $@ flow/pattern_finder/synth.tcl flow/pattern_finder/rtl.f $(PF_RTL) $(PF_SETTINGS)
+$(PF)/1_synth.v: $(PF)/1_synth.inputs
+	$(YOSYS) -q -l $(PF)/1_synth.log -c flow/pattern_finder/synth.tcl
+
+$(PF)/2_floorplan.inputs: $(PF)/1_synth.v FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/floorplan.tcl $(PF_OPENROAD)
+$(PF)/2_floorplan.odb: $(PF)/2_floorplan.inputs
+	$(OPENROAD) flow/pattern_finder/floorplan.tcl 2>&1 | tee $(PF)/2_floorplan.log
+
+$(PF)/3_scan.inputs: $(PF)/2_floorplan.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/scan.tcl flow/common/scan.tcl $(PF_OPENROAD)
+$(PF)/3_scan.odb: $(PF)/3_scan.inputs
+	$(OPENROAD) flow/pattern_finder/scan.tcl 2>&1 | tee $(PF)/3_scan.log
+
+$(PF)/4_pdn.inputs: $(PF)/3_scan.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/pdn.tcl $(PF_OPENROAD)
+$(PF)/4_pdn.odb: $(PF)/4_pdn.inputs
+	$(OPENROAD) flow/pattern_finder/pdn.tcl 2>&1 | tee $(PF)/4_pdn.log
+
+$(PF)/5_place.inputs: $(PF)/4_pdn.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/place.tcl flow/common/scan.tcl flow/common/checks.tcl $(PF_OPENROAD)
+$(PF)/5_place.odb: $(PF)/5_place.inputs
+	$(OPENROAD) flow/pattern_finder/place.tcl 2>&1 | tee $(PF)/5_place.log
+
+$(PF)/6_views.inputs: $(PF)/5_place.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/views.tcl $(PF_OPENROAD)
+$(PF)/pattern_finder_ss.lib $(PF)/pattern_finder.lef &: $(PF)/6_views.inputs
+	VIEW_CORNER=ss $(OPENROAD) flow/pattern_finder/views.tcl 2>&1 | tee $(PF)/6_views_ss.log
+$(PF)/pattern_finder_tt.lib: $(PF)/6_views.inputs
+	VIEW_CORNER=tt $(OPENROAD) flow/pattern_finder/views.tcl 2>&1 | tee $(PF)/6_views_tt.log
+$(PF)/pattern_finder_ff.lib: $(PF)/6_views.inputs
+	VIEW_CORNER=ff $(OPENROAD) flow/pattern_finder/views.tcl 2>&1 | tee $(PF)/6_views_ff.log
+
+.PHONY: pattern_finder-synth pattern_finder-floorplan pattern_finder-scan pattern_finder-pdn pattern_finder-place pattern_finder-views
+pattern_finder-synth: $(PF)/1_synth.v
+pattern_finder-floorplan: $(PF)/2_floorplan.odb
+pattern_finder-scan: $(PF)/3_scan.odb
+pattern_finder-pdn: $(PF)/4_pdn.odb
+pattern_finder-place: $(PF)/5_place.odb
+pattern_finder-views: $(PF)/pattern_finder_ss.lib $(PF)/pattern_finder_tt.lib $(PF)/pattern_finder_ff.lib $(PF)/pattern_finder.lef
+
+# correlator
+-include flow/correlator/rules.mk

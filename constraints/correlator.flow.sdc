@@ -1,0 +1,10 @@
+# correlator, as the flow times it
+source constraints/correlator.func.sdc
+
+# The flow leaves both test pins free, so that repair buffers the scan enable and the shift paths are timed too.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_enable]
+
+# test pins, with the budget of any other input
+set_input_delay {*}[at_mean_arrival clk] -max 5.6 [get_ports {test_mode scan_enable}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {test_mode scan_enable}]
