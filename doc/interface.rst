@@ -640,11 +640,11 @@ Requests that meet
    * - a write and a read of one register accepted in the same cycle
      - the read returns the value from before the write
    * - a write to a configuration register while crossings are in flight
-     - the core takes the whole register at a crossing boundary. Crossings
-       whose beat 0 is at the pins 8 or more ``clk`` cycles after the write
-       response use the new value, crossings whose beat 1 was at the pins
-       before the write handshake use the old one, and a crossing in between
-       may see either value at each unit
+     - crossings whose beat 0 is at the pins after the write response use
+       the new value in every unit, and crossings whose correlated stubs were
+       at the pins before the write handshake used the old one. A crossing
+       that is in the pipeline during the write may see either value at each
+       unit, because each unit reads the register as the crossing passes it
    * - a ``STATUS`` clear in the same cycle as a new event
      - the event wins
    * - ``l1a`` during a core reset
