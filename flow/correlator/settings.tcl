@@ -1,0 +1,60 @@
+# Top-level settings, by stage
+
+set design correlator
+set build_dir build/correlator
+
+# synthesis
+set rtl_files [lsort [glob rtl/*.sv]]
+set synth_period 12.475
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_dir $pdk_root/sky130A/libs.ref/sky130_sram_macros
+set sram_lef $sram_dir/lef/$sram.lef
+set sram_lib_typical $sram_dir/lib/${sram}_TT_1p8V_25C.lib
+# The SRAM view's 0.04 ns limit on its inputs stops repair at the slow corner, so the flow reads a copy
+# without it (scripts/sram_lib.sh), at both corners.
+set sram_lib build/sram/${sram}_TT_1p8V_25C.lib
+
+# partition views
+set partition pattern_finder
+set partition_dir [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/pattern_finder"}]
+set partition_lef $partition_dir/pattern_finder.lef
+set partition_libs [dict create ss $partition_dir/pattern_finder_ss.lib ff $partition_dir/pattern_finder_ff.lib]
+
+# constraints
+set sdc_flow constraints/correlator.flow.sdc
+
+# floorplan, with each strip's logic found by its instances
+set strip_modules {
+    south {u_hit_input u_candidate_merge u_anode_window u_coincidence u_record_builder}
+    band {u_readout_buffer}
+    north {u_control}
+}
+set target_utilization 0.44
+# Repair, port buffers and the scan enable's buffers add about 40% to the cell area after scan, measured
+# on the placed top level: its nets cross the die and the partition row.
+set placed_growth 0.40
+set partition_channel 40
+set sram_channel 60
+set sram_gap 20
+set north_strip_min 40
+set gcell 6.9
+set sram_top_offset 0.8
+set pin_pitch 1.84
+# Lanes free of fences for the buffers that join no group: rows along each fence's long edges,
+# and narrow gaps across each fence at a fixed pitch.
+set lane_rows 2
+set lane_width 9.2
+set lane_pitch 147.2
+
+# scan: chains 0 to 15 are the partitions' own and pass through them
+set clk_chains {16 17 18 19 20 21 22}
+set axi_chains {23}
+
+# placement
+set place_density 0.60
+# sites and rows
+set legalize_displacement {2000 300}
+
+# power grid
+set top_strap_width 3.2
+set top_strap_pitch 27.2

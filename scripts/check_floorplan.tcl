@@ -1,0 +1,252 @@
+# Floorplan and scan targets of the placed top level and partition, with each figure
+# usage: TOP_ODB=... PARTITION_ODB=... openroad -no_init -exit scripts/check_floorplan.tcl
+source flow/common/scan.tcl
+source flow/correlator/figures.tcl
+set top_odb $::env(TOP_ODB)
+set partition_odb $::env(PARTITION_ODB)
+
+# each level's settings in an interpreter of its own, so that neither hides the other's
+foreach level {correlator pattern_finder} {
+    set settings($level) [interp create]
+    $settings($level) eval {source flow/common/settings.tcl}
+    $settings($level) eval [list source flow/$level/settings.tcl]
+}
+proc setting {level name} { $::settings($level) eval [list set $name] }
+
+set utilization_tolerance 5.0
+set failures 0
+proc check {name body} {
+    if {[catch {uplevel 1 $body} figure]} {
+        set result [list 0 "could not run: $figure"]
+    } else {
+        set result $figure
+    }
+    lassign $result ok text
+    puts [format "%s  %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+    if {!$ok} { incr ::failures }
+}
+proc um {block value} { expr {double($value) / [$block getDbUnitsPerMicron]} }
+
+read_db $top_odb
+set top [ord::get_db_block]
+set partition_db [odb::dbDatabase_create]
+odb::read_db $partition_db $partition_odb
+set part [[$partition_db getChip] getBlock]
+
+set partition_name [setting correlator partition]
+set sram_name [setting correlator sram]
+set slices {}
+set srams {}
+foreach inst [$top getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] \
+        $partition_name { lappend slices [list [$box xMin] $inst] } \
+        $sram_name { lappend srams [list [$box xMin] $inst] }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+set srams [lmap entry [lsort -integer -index 0 $srams] {lindex $entry 1}]
+set die [$top getDieArea]
+
+# utilization
+check "partition utilization" {
+    set cells 0.0
+    foreach inst [$part getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} { set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}] }
+    }
+    set core [$part getCoreArea]
+    set value [expr {100.0 * $cells / ([$core dx] * double([$core dy]))}]
+    set target [expr {100 * [setting pattern_finder target_utilization]}]
+    list [expr {abs($value - $target) <= $utilization_tolerance}] [format "%.1f%% of the core (target %.0f +/- %.0f)" $value $target $utilization_tolerance]
+}
+set strips [strip_figures $top]
+set top_target [expr {100 * [setting correlator target_utilization]}]
+foreach strip {south band} {
+    check "top $strip strip utilization" {
+        set value [lindex [dict get $strips $strip] 2]
+        list [expr {abs($value - $top_target) <= $utilization_tolerance}] [format "%.1f%% (target %.0f +/- %.0f)" $value $top_target $utilization_tolerance]
+    }
+}
+lassign [dict get $strips placed] height area value
+puts [format "info  %-28s %.1f%% of %.0f um2 (north strip %.1f%%, %.0f um2 of cells in the channels)" "top placed area" \
+    $value [expr {$height * [um $top [$die dx]]}] [lindex [dict get $strips north] 2] [lindex [dict get $strips channels] 1]]
+
+# keep-outs and strips
+proc gaps {block insts die} {
+    set edges [list [$die xMin]]
+    foreach inst $insts { lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
+    lappend edges [$die xMax]
+    return [lmap {low high} $edges {um $block [expr {$high - $low}]}]
+}
+check "partition channels" {
+    set channels [lrange [gaps $top $slices $die] 1 end-1]
+    set nominal [setting correlator partition_channel]
+    set ok [expr {[llength $slices] == 4}]
+    foreach channel $channels { if {$channel < $nominal || $channel > $nominal + 1} { set ok 0 } }
+    list $ok "[lmap value $channels {format %.2f $value}] um (at least $nominal)"
+}
+check "SRAM channels and gaps" {
+    lassign [gaps $top $srams $die] west first middle second east
+    set channel [setting correlator sram_channel]
+    set gap [setting correlator sram_gap]
+    set ok [expr {[llength $srams] == 4 && $first >= $channel && $first <= $channel + 1 && $second >= $channel &&
+        $second <= $channel + 1 && $middle >= $gap && $west >= $gap && $east >= $gap}]
+    list $ok [format "edge %.2f, pair %.2f, middle %.2f, pair %.2f, edge %.2f um" $west $first $middle $second $east]
+}
+check "soft blockages over gaps" {
+    set uncovered 0
+    foreach row [list $slices $srams] {
+        set y [[[lindex $row 0] getBBox] yMin]
+        set edges [list [$die xMin]]
+        foreach inst $row { lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax] }
+        lappend edges [$die xMax]
+        # a sliver under one site holds no row and needs no blockage
+        foreach {low high} $edges {
+            if {[um $top [expr {$high - $low}]] < 0.46} continue
+            set covered 0
+            foreach blockage [$top getBlockages] {
+                set box [$blockage getBBox]
+                if {[$blockage isSoft] && [$box xMin] <= $low && [$box xMax] >= $high && [$box yMin] <= $y && [$box yMax] > $y} { set covered 1 }
+            }
+            if {!$covered} { incr uncovered }
+        }
+    }
+    list [expr {$uncovered == 0}] "$uncovered channels or gaps without a soft blockage"
+}
+check "strip heights" {
+    set south [lindex [dict get $strips south] 0]
+    set band [lindex [dict get $strips band] 0]
+    set north [lindex [dict get $strips north] 0]
+    set sram_top [um $top [[[lindex $srams 0] getBBox] yMax]]
+    set gcell [setting correlator gcell]
+    set offset [expr {fmod($sram_top, $gcell)}]
+    set ok [expr {$south > 0 && $band > 0 && $north >= [setting correlator north_strip_min] &&
+        abs($offset - [setting correlator sram_top_offset]) < 0.01}]
+    list $ok [format "south %.2f, band %.2f, north %.2f um; SRAM top %.2f um above a %.1f um boundary" $south $band $north $offset $gcell]
+}
+puts [format "info  %-28s %.2f x %.2f um, aspect ratio %.2f:1" die [um $top [$die dx]] [um $top [$die dy]] \
+    [expr {double([$die dx]) / [$die dy]}]]
+
+# pin sides
+proc edge_of {block bterm} {
+    set die [$block getDieArea]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    return inside
+}
+foreach {edge patterns} {
+    south {hit_data* hit_first anode_stub* l1a correlated_stub* readout_* scan_* test_mode clk rst_n}
+    north {s_axi_* axi_clk axi_rst_n}
+} {
+    check "top pins on the $edge edge" {
+        set wrong {}
+        set count 0
+        foreach bterm [$top getBTerms] {
+            if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+            set name [$bterm getName]
+            set matched 0
+            foreach pattern $patterns { if {[string match $pattern $name]} { set matched 1 } }
+            if {!$matched} continue
+            incr count
+            if {[edge_of $top $bterm] ne $edge} { lappend wrong $name }
+        }
+        list [expr {$count > 0 && [llength $wrong] == 0}] "$count pins, [llength $wrong] elsewhere [lrange $wrong 0 4]"
+    }
+}
+check "hit_data under its slice" {
+    set bits [llength [lsearch -all -glob [lmap bterm [$top getBTerms] {$bterm getName}] {hit_data\[*}]]
+    set per_slice [expr {$bits / [llength $slices]}]
+    set wrong {}
+    set last -1
+    for {set bit 0} {$bit < $bits} {incr bit} {
+        set box [[lindex [[$top findBTerm "hit_data\[$bit\]"] getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set slice [[lindex $slices [expr {$bit / $per_slice}]] getBBox]
+        if {$x < [$slice xMin] || $x > [$slice xMax] || $x <= $last} { lappend wrong $bit }
+        set last $x
+    }
+    list [expr {$bits > 0 && [llength $wrong] == 0}] "$bits bits west to east, [llength $wrong] out of order or off their slice"
+}
+check "partition pins on the south" {
+    set wrong {}
+    foreach bterm [$part getBTerms] {
+        if {[$bterm getSigType] in {SIGNAL CLOCK} && [edge_of $part $bterm] ne "south"} { lappend wrong [$bterm getName] }
+    }
+    foreach slice $slices {
+        foreach iterm [$slice getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+            if {[[$iterm getBBox] yMin] != [[$slice getBBox] yMin]} { lappend wrong "[$slice getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    list [expr {[llength $wrong] == 0}] "[llength $wrong] signal pins off the south edge [lrange $wrong 0 4]"
+}
+
+# macro orientation
+check "partitions R0, west to east" {
+    set found [lmap slice $slices {list [$slice getName] [$slice getOrient]}]
+    set expected [lmap index {0 1 2 3} {list u_slice$index R0}]
+    list [expr {$found eq $expected}] [join $found ", "]
+}
+check "SRAM pairs MY and R0" {
+    set found [lmap memory $srams {$memory getOrient}]
+    # port-0 side pins (clk0 among them) of each pair must face across the pair's channel
+    set facing 1
+    foreach {west east} $srams {
+        set west_pin [[$west findITerm clk0] getBBox]
+        set east_pin [[$east findITerm clk0] getBBox]
+        if {[$west_pin xMax] != [[$west getBBox] xMax] || [$east_pin xMin] != [[$east getBBox] xMin]} { set facing 0 }
+    }
+    list [expr {$found eq {MY R0 MY R0} && $facing}] "[join $found ", "], port 0 [expr {$facing ? "facing" : "not facing"}] across the pair channels"
+}
+
+# scan chains
+set top_chains {}
+foreach chain [setting correlator clk_chains] { dict set top_chains $chain clk }
+foreach chain [setting correlator axi_chains] { dict set top_chains $chain axi_clk }
+set partition_chains {}
+for {set chain 0} {$chain < [setting pattern_finder chain_count]} {incr chain} { dict set partition_chains $chain clk }
+foreach {level block chains resets} [list top $top $top_chains {rst_n axi_rst_n} partition $part $partition_chains {}] {
+    check "$level scan chains" {
+        set problems [chain_problems_by_clock $block $chains [setting correlator max_chain_length] $resets]
+        list [expr {[llength $problems] == 0}] "[dict size $chains] chains, [llength $problems] problems [lrange $problems 0 2]"
+    }
+}
+
+# routing layers
+foreach level {correlator pattern_finder} {
+    check "$level signal layers" {
+        set layers [setting $level signal_layers]
+        list [expr {[lindex [split $layers -] end] eq "met4"}] "signal_layers $layers"
+    }
+}
+check "partition view below met5" {
+    set high {}
+    foreach mterm [[[lindex $slices 0] getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met5"} { lappend high [$mterm getName] }
+            }
+        }
+    }
+    list [expr {[llength $high] == 0}] "[llength [lsort -unique $high]] pins on met5"
+}
+
+# cell counts
+proc own_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {![[$inst getMaster] isBlock] && $type ne "CORE_WELLTAP"} { incr count }
+    }
+    return $count
+}
+set top_cells [own_cells $top]
+set partition_cells [own_cells $part]
+puts [format "info  %-28s top %d, partition %d, placed in all %d" "cells without taps" \
+    $top_cells $partition_cells [expr {$top_cells + [llength $slices] * $partition_cells}]]
+
+puts [expr {$failures ? "$failures checks failed" : "all checks passed"}]
+exit [expr {$failures > 0}]
