@@ -2,10 +2,10 @@ Correlator design review
 ========================
 
 This table keeps the faults found by working concrete cases through the plan.
-R1 to R14 were found in the first plan and S1 to S5 in the plan as revised,
-and each row gives the failing case, its severity, the fix now in Correlator
-plan and Correlator interface, and the testbench run or implementation check
-that covers it.
+R1 to R14 were found in the first plan, S1 to S5 in the plan as revised, and
+I1 to I3 during the implementation. Each row gives the failing case, its
+severity, the fix now in Correlator plan and Correlator interface, and the
+testbench run or implementation check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,28 @@ that covers it.
      - Every reset in a domain comes from one synchronizer that both asserts
        and releases on the domain's clock.
      - ``core_reset``, ``axi_reset``, ``both_resets``
+   * - I1. A straight track is reported one half-strip low
+     - With every layer of every pattern three half-strips wide, a straight
+       6-layer track at half-strip h lights keys h - 1, h and h + 1 with six
+       layers each, and the lower-key rule reports h - 1.
+     - serious
+     - Layer 2 is the key layer, and every pattern takes only the key
+       half-strip there (Correlator interface, Patterns).
+     - ``tracks``
+   * - I2. AXI ready outputs combinational from valid inputs
+     - With 11.2 ns of input and of output budget on a 24.95 ns clock, a
+       path from ``s_axi_awvalid`` to ``s_axi_awready`` has 2.18 ns inside the
+       block, less than the input buffer, the decision and the output buffer
+       take at the slow corner.
+     - serious
+     - The ready outputs come from registers and rise in the cycle after the
+       request (Correlator interface, Control registers).
+     - ``axi``; top placement timing
+   * - I3. Four scan chains cannot hold the partition at seven patterns
+     - At ``PATTERNS`` = 7 the partition had 2,820 flip-flops, so its four
+       chains needed 705 each against the limit of 700.
+     - serious
+     - The group sort reads the best-pattern registers directly, since every
+       stage holds its crossing for two cycles, which removes 280 copies
+       (2,580 flip-flops, chains of 645).
+     - the partition's placement stage, which traces the chains
