@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at ss, 1.60 V, 100 C with
+maximum RC and 5% OCV unless the stage is routed, where the fast corner's hold
+is given too. A dash marks a figure that the stage does not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`patterns_trial`
+     - pattern_finder
+     - 898fe8d
+     - synthesis, PATTERNS 3 to 9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 99,679 to 170,748
+   * - :doc:`pattern_finder_trial_place` (2,820 flops)
+     - pattern_finder
+     - d76d882
+     - placement, failed on chain length
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`pattern_finder_trial_place` (2,580 flops)
+     - pattern_finder
+     - 799edf9
+     - placement
+     - +0.276
+     - 0
+     - 
+     - 
+     - 
+     - 163,790
+   * - :doc:`correlator_trial_place`
+     - correlator
+     - fb26ffb
+     - placement
+     - +0.030 (func)
+     - 0
+     - 
+     - 
+     - 
+     - 144,367
