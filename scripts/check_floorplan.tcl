@@ -82,8 +82,8 @@ check "partition channels" {
     set channels [lrange [gaps $top $slices $die] 1 end-1]
     set nominal [setting correlator partition_channel]
     set ok [expr {[llength $slices] == 4}]
-    foreach channel $channels { if {$channel < $nominal || $channel > $nominal + 1} { set ok 0 } }
-    list $ok "[lmap value $channels {format %.2f $value}] um (at least $nominal)"
+    foreach channel $channels { if {$channel > $nominal || $channel < $nominal - 1} { set ok 0 } }
+    list $ok "[lmap value $channels {format %.2f $value}] um (at most $nominal, within 1 um)"
 }
 check "SRAM channels and gaps" {
     lassign [gaps $top $srams $die] west first middle second east

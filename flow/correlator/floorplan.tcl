@@ -73,10 +73,11 @@ if {[llength $slices] != 4 || [llength $srams] != 4} {
 }
 
 # Die width from the wider macro row. Partitions step on the met2 pitch, so that their pins
-# stay on the top's tracks, and the channels come out a little over the nominal.
+# stay on the top's tracks. The step is rounded down because the channels may be at most
+# the nominal width.
 lassign [dict get $tracks $pin_layer_vertical] track_offset track_pitch
 set sram_row [expr {4 * $sram_width + 2 * $sram_channel + 3 * $sram_gap}]
-set partition_step [snap [expr {$partition_width + $partition_channel}] $track_pitch]
+set partition_step [expr {floor(($partition_width + $partition_channel) / $track_pitch + 1e-6) * $track_pitch}]
 set partition_row [expr {3 * $partition_step + $partition_width}]
 set die_width [snap [expr {max($sram_row, $partition_row)}] $track_pitch]
 puts [format "SRAM row %.2f um, partition row %.2f um, die width %.2f um" $sram_row $partition_row $die_width]
