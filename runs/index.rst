@@ -51,10 +51,20 @@ is given too. A dash marks a figure that the stage does not produce.
    * - :doc:`correlator_trial_place`
      - correlator
      - fb26ffb
-     - placement
+     - placement, channels 40.14 um
      - +0.030 (func)
      - 0
      - 
      - 
      - 
      - 144,367
+   * - :doc:`correlator_trial_place`
+     - correlator
+     - 7d79cab
+     - placement
+     - +0.028 (func)
+     - 0
+     - 
+     - 
+     - 
+     - 144,497
