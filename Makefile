@@ -62,13 +62,58 @@ $(PF)/pattern_finder_tt.lib: $(PF)/6_views.inputs
 $(PF)/pattern_finder_ff.lib: $(PF)/6_views.inputs
 	VIEW_CORNER=ff $(OPENROAD) flow/pattern_finder/views.tcl 2>&1 | tee $(PF)/6_views_ff.log
 
+# clock tree to GDS, and the views of the routed partition in $(PF)/final
+PF_BACKEND := flow/common/backend.tcl flow/pattern_finder/backend.tcl flow/common/slack.tcl flow/common/checks.tcl $(PF_OPENROAD)
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+$(PF)/6_cts.inputs: $(PF)/5_place.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/cts.tcl $(PF_BACKEND)
+$(PF)/6_cts.odb: $(PF)/6_cts.inputs
+	$(OPENROAD) flow/pattern_finder/cts.tcl 2>&1 | tee $(PF)/6_cts.log
+
+$(PF)/7_grt.inputs: $(PF)/6_cts.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/grt.tcl $(PF_BACKEND)
+$(PF)/7_grt.odb: $(PF)/7_grt.inputs
+	$(OPENROAD) flow/pattern_finder/grt.tcl 2>&1 | tee $(PF)/7_grt.log
+
+$(PF)/8_route.inputs: $(PF)/7_grt.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/route.tcl $(PF_BACKEND)
+$(PF)/8_route.odb: $(PF)/8_route.inputs
+	$(OPENROAD) flow/pattern_finder/route.tcl 2>&1 | tee $(PF)/8_route.log
+
+$(PF)/9_final.inputs: $(PF)/8_route.odb FORCE
+	@scripts/stamp.sh $@ $< flow/pattern_finder/finish.tcl $(PF_BACKEND)
+$(PF)/9_final.odb $(PF)/9_final.def $(PF)/9_final.v &: $(PF)/9_final.inputs
+	$(OPENROAD) flow/pattern_finder/finish.tcl 2>&1 | tee $(PF)/9_final.log
+$(PF)/9_final.gds: $(PF)/9_final.def flow/common/stream.py flow/common/sky130hd.map
+	klayout -b -r flow/common/stream.py -rd design_def=$< -rd gds=$@ -rd map=flow/common/sky130hd.map \
+		-rd lefs="$(CELL_DIR)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_DIR)/lef/sky130_fd_sc_hd.lef" \
+		-rd cell_gds=$(CELL_DIR)/gds/sky130_fd_sc_hd.gds 2>&1 | tee $(PF)/9_gds.log
+
+$(PF)/final/views.inputs: $(PF)/9_final.odb FORCE
+	@mkdir -p $(dir $@)
+	@scripts/stamp.sh $@ $< flow/pattern_finder/views_final.tcl $(PF_BACKEND)
+$(PF)/final/pattern_finder_ss.lib $(PF)/final/pattern_finder.lef &: $(PF)/final/views.inputs
+	VIEW_CORNER=ss $(OPENROAD) flow/pattern_finder/views_final.tcl 2>&1 | tee $(PF)/final/views_ss.log
+$(PF)/final/pattern_finder_tt.lib: $(PF)/final/views.inputs
+	VIEW_CORNER=tt $(OPENROAD) flow/pattern_finder/views_final.tcl 2>&1 | tee $(PF)/final/views_tt.log
+$(PF)/final/pattern_finder_ff.lib: $(PF)/final/views.inputs
+	VIEW_CORNER=ff $(OPENROAD) flow/pattern_finder/views_final.tcl 2>&1 | tee $(PF)/final/views_ff.log
+
 .PHONY: pattern_finder-synth pattern_finder-floorplan pattern_finder-scan pattern_finder-pdn pattern_finder-place pattern_finder-views
+.PHONY: pattern_finder-cts pattern_finder-grt pattern_finder-route pattern_finder-finish pattern_finder-views-final
 pattern_finder-synth: $(PF)/1_synth.v
 pattern_finder-floorplan: $(PF)/2_floorplan.odb
 pattern_finder-scan: $(PF)/3_scan.odb
 pattern_finder-pdn: $(PF)/4_pdn.odb
 pattern_finder-place: $(PF)/5_place.odb
 pattern_finder-views: $(PF)/pattern_finder_ss.lib $(PF)/pattern_finder_tt.lib $(PF)/pattern_finder_ff.lib $(PF)/pattern_finder.lef
+pattern_finder-cts: $(PF)/6_cts.odb
+pattern_finder-grt: $(PF)/7_grt.odb
+pattern_finder-route: $(PF)/8_route.odb
+pattern_finder-finish: $(PF)/9_final.odb $(PF)/9_final.gds
+pattern_finder-views-final: $(PF)/final/pattern_finder_ss.lib $(PF)/final/pattern_finder_tt.lib $(PF)/final/pattern_finder_ff.lib \
+	$(PF)/final/pattern_finder.lef
 
 # correlator
 -include flow/correlator/rules.mk

@@ -68,3 +68,13 @@ is given too. A dash marks a figure that the stage does not produce.
      - 
      - 
      - 144,497
+   * - :doc:`pattern_finder_first_route`
+     - pattern_finder
+     - cb902c7
+     - GDS and views, sign-off open on function checks
+     - +0.222
+     - 0
+     - +0.050 (ff)
+     - 0
+     - 0
+     - 177,054
