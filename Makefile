@@ -117,3 +117,16 @@ pattern_finder-views-final: $(PF)/final/pattern_finder_ss.lib $(PF)/final/patter
 
 # correlator
 -include flow/correlator/rules.mk
+
+# layout picture of the placed top level, committed as doc/layout.png
+.PHONY: layout-picture
+layout-picture: build/correlator/4_place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=build/correlator/layout_boxes.txt $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py build/correlator/layout_boxes.txt doc/layout.png 900
+
+# checks run on every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+all: pattern_finder-finish pattern_finder-views-final

@@ -47,7 +47,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/correlator_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "pattern_finder"],
   "platform": "sky130hd",
   "flow": null,
   "goal": {"figure": "bench_cycles_per_crossing", "claimed": null},

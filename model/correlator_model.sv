@@ -1,8 +1,4 @@
-// Reference model of the correlator, written from the interface specification.
-// step() takes one bunch crossing as it was at the pins and returns the crossing
-// three earlier, whose anode window is complete by then. accept() and the packet
-// functions keep the accept queue and give each packet's stream words, and
-// record_state() tells whether a record lies in the written window.
+// Reference model of the correlator
 package correlator_model_pkg;
 
   localparam int LAYERS = 6;
@@ -20,26 +16,26 @@ package correlator_model_pkg;
   localparam int MAX_STRETCH = 4;
 
   localparam int PATTERN_LOW [ALL_PATTERNS][LAYERS] = '{
-    '{-1, -1, -1, -1, -1, -1},
-    '{-2, -2, -1, -1,  0,  0},
-    '{ 0,  0, -1, -1, -2, -2},
-    '{-3, -2, -1,  0,  1,  2},
-    '{ 1,  0, -1, -2, -3, -4},
-    '{-4, -3, -1,  0,  2,  3},
-    '{ 2,  1, -1, -2, -4, -5},
-    '{-5, -3, -1,  1,  3,  5},
-    '{ 3,  1, -1, -3, -5, -5}
+    '{-1, -1,  0, -1, -1, -1},
+    '{-2, -2,  0, -1,  0,  0},
+    '{ 0,  0,  0, -1, -2, -2},
+    '{-3, -2,  0,  0,  1,  2},
+    '{ 1,  0,  0, -2, -3, -4},
+    '{-4, -3,  0,  0,  2,  3},
+    '{ 2,  1,  0, -2, -4, -5},
+    '{-5, -3,  0,  1,  3,  5},
+    '{ 3,  1,  0, -3, -5, -5}
   };
   localparam int PATTERN_HIGH [ALL_PATTERNS][LAYERS] = '{
-    '{ 1,  1,  1,  1,  1,  1},
-    '{ 0,  0,  1,  1,  2,  2},
-    '{ 2,  2,  1,  1,  0,  0},
-    '{-1,  0,  1,  2,  3,  4},
-    '{ 3,  2,  1,  0, -1, -2},
-    '{-2, -1,  1,  2,  4,  5},
-    '{ 4,  3,  1,  0, -2, -3},
-    '{-3, -1,  1,  3,  5,  5},
-    '{ 5,  3,  1, -1, -3, -5}
+    '{ 1,  1,  0,  1,  1,  1},
+    '{ 0,  0,  0,  1,  2,  2},
+    '{ 2,  2,  0,  1,  0,  0},
+    '{-1,  0,  0,  2,  3,  4},
+    '{ 3,  2,  0,  0, -1, -2},
+    '{-2, -1,  0,  2,  4,  5},
+    '{ 4,  3,  0,  0, -2, -3},
+    '{-3, -1,  0,  3,  5,  5},
+    '{ 5,  3,  0, -1, -3, -5}
   };
 
   typedef logic [LAYERS-1:0][HALF_STRIPS-1:0] hits_t;
@@ -447,7 +443,10 @@ package correlator_model_pkg;
       foreach (raw_history[i]) value = fold(value, raw_history[i]);
       value = fold(value, {800'b0, above_previous});
       foreach (dead_count[h]) value = value * 7 + 64'(dead_count[h]);
-      foreach (pending[i]) value = value * 31 + 64'({pending[i].merged[1], pending[i].merged[0], pending[i].anode_stub});
+      foreach (pending[i]) begin
+        value = value * 31 + 64'({pending[i].merged[1], pending[i].merged[0], pending[i].anode_stub});
+        value = value * 131 + 64'({pending[i].configuration[ANODE_WINDOW].anode_delay, pending[i].configuration[COINCIDENCE].window_mask});
+      end
       foreach (anode_used[c]) value = value * 3 + 64'(anode_used[c]);
       foreach (result_of[c]) value = value * 31 + 64'(result_of[c].correlated_stub);
       return value;

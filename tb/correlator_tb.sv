@@ -21,6 +21,14 @@ module correlator_tb;
   localparam int WRITE_EARLIEST = 4;
   localparam int WRITE_LATEST = 17;
 
+  // A configuration write whose handshake ends cycle c reaches no crossing whose stubs left the
+  // pins before cycle c - 1 (beat 0 up to c - 17) and every crossing whose beat 0 comes after the
+  // response (from c + 3). The models step a crossing only once every write that may reach it is
+  // known, and the stubs seen meanwhile wait for them.
+  localparam int CHANGE_REACH = 16;
+  localparam int CHANGE_SETTLED = 3;
+  localparam int STEP_DELAY = CHANGE_REACH + 1;
+
   typedef struct {
     hits_t hits;
     logic [31:0] anode_stub;
@@ -36,6 +44,7 @@ module correlator_tb;
   } driven_t;
 
   typedef struct {
+    int register;
     int handshake;
     int new_from;
     logic [31:0] value;
@@ -191,7 +200,7 @@ module correlator_tb;
   // reference model copies, one per allowed order of configuration changes
   hypothesis hypotheses [$];
   int pattern_counts [$] = '{3, 4, 5, 6, 7, 8, 9};
-  change_t changes [3][$];
+  change_t changes [$];
   logic [31:0] register_start [3];
   logic [31:0] register_shadow [3];
   bit committed_known [int];
@@ -239,6 +248,7 @@ module correlator_tb;
 
   // AXI
   bit readout_write_busy = 1'b0;
+  int last_accept_beat0 = -1000;
 
   // reporting
 
@@ -264,20 +274,57 @@ module correlator_tb;
     return result;
   endfunction
 
+  // One queue of changes for all registers, because Verilator loses pushes to a queue picked by
+  // a variable index from an array of queues.
   function automatic logic [31:0] register_after(int register, int count);
-    return count == 0 ? register_start[register] : changes[register][count - 1].value;
+    logic [31:0] value = register_start[register];
+    int seen = 0;
+    foreach (changes[j]) begin
+      if (changes[j].register != register || seen == count) continue;
+      value = changes[j].value;
+      seen++;
+    end
+    return value;
   endfunction
 
   function automatic int definite_count(int register, int beat0);
+    int seen = 0;
     int count = 0;
-    foreach (changes[register][j]) if (beat0 >= changes[register][j].new_from) count = j + 1;
+    foreach (changes[j]) begin
+      if (changes[j].register != register) continue;
+      seen++;
+      if (beat0 >= changes[j].new_from) count = seen;
+    end
     return count;
   endfunction
 
   function automatic int possible_count(int register, int beat0);
+    int seen = 0;
     int count = 0;
-    foreach (changes[register][j]) if (beat0 + 1 >= changes[register][j].handshake - 1) count = j + 1;
+    foreach (changes[j]) begin
+      if (changes[j].register != register) continue;
+      seen++;
+      if (beat0 >= changes[j].handshake - CHANGE_REACH) count = seen;
+    end
     return count;
+  endfunction
+
+  // The fields that each unit reads
+  function automatic logic [31:0] unit_setting(int unit, int count);
+    logic [31:0] value = register_after(UNIT_REGISTER[unit], count);
+    case (unit)
+      HIT_STRETCH: return value & 32'h0000_0030;
+      KEY_SELECT: return value & 32'h0000_0037;
+      ANODE_WINDOW: return value & 32'h0000_000f;
+      COINCIDENCE: return value & 32'h0000_7f00;
+      default: return value;
+    endcase
+  endfunction
+
+  function automatic bit readout_settled(int beat0);
+    for (int j = definite_count(READOUT, beat0); j < possible_count(READOUT, beat0); j++)
+      if (register_after(READOUT, j + 1) != register_after(READOUT, j)) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic configuration_t definite_configuration(int beat0);
@@ -289,10 +336,13 @@ module correlator_tb;
   // A write handshake at the edge that ends cycle handshake
   function automatic void note_change(int register, int handshake, int new_from, logic [31:0] value);
     change_t change;
+    if (register == READOUT && value != register_shadow[READOUT] && locked && last_accept_beat0 >= handshake - CHANGE_REACH)
+      fail($sformatf("bench: READOUT changed %0d cycles after an accept", handshake - last_accept_beat0));
+    change.register = register;
     change.handshake = handshake;
     change.new_from = new_from;
     change.value = value;
-    changes[register].push_back(change);
+    changes.push_back(change);
     register_shadow[register] = value;
   endfunction
 
@@ -336,22 +386,35 @@ module correlator_tb;
     end
     foreach (hypotheses[i]) begin
       hypothesis original = hypotheses[i];
-      int low [UNITS];
-      int choices [UNITS];
+      int choices [UNITS][16];
+      int choice_count [UNITS];
       int combinations = 1;
+
+      // A later count with a setting already offered adds nothing, because the earlier one can still move on to it
       for (int u = 0; u < ACCEPT_QUEUE; u++) begin
         int r = UNIT_REGISTER[u];
-        low[u] = original.applied[u] > definite[r] ? original.applied[u] : definite[r];
-        choices[u] = (possible[r] > low[u] ? possible[r] : low[u]) - low[u] + 1;
-        combinations *= choices[u];
+        int low = original.applied[u] > definite[r] ? original.applied[u] : definite[r];
+        logic [31:0] offered [16];
+        choice_count[u] = 0;
+        for (int count = low; count <= (possible[r] > low ? possible[r] : low) && choice_count[u] < 16; count++) begin
+          logic [31:0] setting = unit_setting(u, count);
+          bit repeated = 1'b0;
+          for (int k = 0; k < choice_count[u]; k++) if (offered[k] == setting) repeated = 1'b1;
+          if (repeated) continue;
+          offered[choice_count[u]] = setting;
+          choices[u][choice_count[u]] = count;
+          choice_count[u]++;
+        end
+        combinations *= choice_count[u];
       end
+
       for (int n = combinations - 1; n >= 0; n--) begin
         hypothesis branch = n == 0 ? original : clone(original);
         unit_configuration_t unit_configuration;
         int rest = n;
         for (int u = 0; u < ACCEPT_QUEUE; u++) begin
-          branch.applied[u] = low[u] + rest % choices[u];
-          rest /= choices[u];
+          branch.applied[u] = choices[u][rest % choice_count[u]];
+          rest /= choice_count[u];
         end
         branch.applied[ACCEPT_QUEUE] = definite[READOUT];
         for (int u = 0; u < UNITS; u++) begin
@@ -365,21 +428,26 @@ module correlator_tb;
       end
     end
     hypotheses = next;
-    if (hypotheses.size() > 600) begin
+    if (hypotheses.size() > 2000) begin
       fail($sformatf("%0d model copies after configuration changes; keeping the first", hypotheses.size()));
       hypotheses = '{hypotheses[0]};
     end
   endfunction
 
+  // Copies in the same state merge into one that has applied no unit's change that either had not,
+  // so whatever either could still do, the merged copy can do too.
   function automatic void merge_hypotheses();
     longint signatures [$];
     hypothesis kept [$];
     if (hypotheses.size() < 2) return;
     foreach (hypotheses[i]) begin
-      longint signature = hypotheses[i].model.signature();
-      foreach (hypotheses[i].applied[u]) signature = signature * 131 + 64'(hypotheses[i].applied[u]);
-      signature = signature * 131 + 64'(hypotheses[i].model.patterns);
-      if (signature inside {signatures}) continue;
+      longint signature = hypotheses[i].model.signature() * 131 + 64'(hypotheses[i].model.patterns);
+      int found [$] = signatures.find_first_index(x) with (x == signature);
+      if (found.size() > 0) begin
+        foreach (hypotheses[i].applied[u])
+          if (hypotheses[i].applied[u] < kept[found[0]].applied[u]) kept[found[0]].applied[u] = hypotheses[i].applied[u];
+        continue;
+      end
       signatures.push_back(signature);
       kept.push_back(hypotheses[i]);
     end
@@ -388,11 +456,16 @@ module correlator_tb;
 
   // correlated stubs
 
-  function automatic void check_stub(int c, logic [63:0] seen);
-    int offset;
+  typedef struct {
     int crossing;
-    hypothesis kept [$];
-    logic [63:0] expected;
+    int cycle;
+    logic [63:0] slot [2];
+  } seen_stub_t;
+
+  seen_stub_t seen_stubs [$];
+
+  function automatic void observe_stub(int c, logic [63:0] seen);
+    int offset;
     pin_history[c % 64] = seen;
 
     if (c >= core_fall && c < core_fall + 4) return;
@@ -402,37 +475,60 @@ module correlator_tb;
     end
 
     offset = c - beat1_cycle(0) - STUB_LATENCY;
-    crossing = offset / 2;
-    if (hypotheses.size() == 0 || !hypotheses[0].model.result_of.exists(crossing)) begin
-      fail($sformatf("no model result for crossing %0d", crossing));
-      return;
-    end
-    expected = hypotheses[0].model.result_of[crossing].correlated_stub;
     if (offset % 2 == 0) begin
+      seen_stub_t entry;
+      entry.crossing = offset / 2;
+      entry.cycle = c;
+      entry.slot[0] = seen;
+      seen_stubs.push_back(entry);
+    end else if (seen_stubs.size() > 0) begin
+      seen_stubs[$].slot[1] = seen;
+    end
+  endfunction
+
+  // Both cycles of a crossing against every model copy, once the copies have its result
+  function automatic void judge_stubs(int c);
+    while (seen_stubs.size() > 0 && (seen_stubs.size() > 1 || c > seen_stubs[0].cycle + 1)) begin
+      seen_stub_t entry = seen_stubs[0];
+      hypothesis kept [$];
+      logic [63:0] expected;
+      kept.delete();
+      if (hypotheses.size() == 0 || !hypotheses[0].model.result_of.exists(entry.crossing)) begin
+        if (c > entry.cycle + 2 * STEP_DELAY) begin
+          fail($sformatf("no model result for crossing %0d", entry.crossing));
+          void'(seen_stubs.pop_front());
+          continue;
+        end
+        return;
+      end
+      void'(seen_stubs.pop_front());
+
+      expected = hypotheses[0].model.result_of[entry.crossing].correlated_stub;
       slots_checked++;
-      if (first_slot_cycle < 0) first_slot_cycle = c;
-      last_slot_cycle = c;
+      if (first_slot_cycle < 0) first_slot_cycle = entry.cycle;
+      last_slot_cycle = entry.cycle;
       if (expected != '0) begin
-        latency_crossings.push_back(crossing);
+        latency_crossings.push_back(entry.crossing);
         latency_wanted.push_back(expected);
       end
+      foreach (hypotheses[i])
+        if (hypotheses[i].model.result_of.exists(entry.crossing)
+            && hypotheses[i].model.result_of[entry.crossing].correlated_stub === entry.slot[0]
+            && hypotheses[i].model.result_of[entry.crossing].correlated_stub === entry.slot[1])
+          kept.push_back(hypotheses[i]);
+      if (kept.size() == 0) begin
+        for (int s = 0; s < 2; s++)
+          if (entry.slot[s] !== expected)
+            fail($sformatf("crossing %0d slot %0d: correlated_stub %h, expected %h", entry.crossing, s, entry.slot[s], expected));
+        continue;
+      end
+      hypotheses = kept;
+      note_pattern_counts();
+      observed_of[entry.crossing] = entry.slot[0];
+      observed_of.delete(entry.crossing - 1024);
+      commit_record(entry.crossing);
+      merge_hypotheses();
     end
-    foreach (hypotheses[i])
-      if (hypotheses[i].model.result_of.exists(crossing) && hypotheses[i].model.result_of[crossing].correlated_stub === seen)
-        kept.push_back(hypotheses[i]);
-    if (kept.size() == 0) begin
-      fail($sformatf("crossing %0d slot %0d: correlated_stub %h, expected %h", crossing, offset % 2, seen, expected));
-      return;
-    end
-    hypotheses = kept;
-    note_pattern_counts();
-    if (offset % 2 == 1) return;
-
-    // first slot of the crossing
-    observed_of[crossing] = seen;
-    observed_of.delete(crossing - 1024);
-    commit_record(crossing);
-    merge_hypotheses();
   endfunction
 
   // A record is judged only where every model copy left alive agrees on it
@@ -707,6 +803,7 @@ module correlator_tb;
       lock_cycle = c;
       next_crossing = 0;
       to_step.delete();
+      seen_stubs.delete();
       committed_known.delete();
       observed_of.delete();
       latency_crossings.delete();
@@ -741,8 +838,8 @@ module correlator_tb;
     configuration_t configuration = definite_configuration(c);
     bit queued = 1'b0;
     expected_packet_t expected;
-    if (definite_count(READOUT, c) != possible_count(READOUT, c))
-      fail($sformatf("bench: accept in crossing %0d while a READOUT change settles", crossing));
+    last_accept_beat0 = c;
+    if (!readout_settled(c)) fail($sformatf("bench: accept in crossing %0d while a READOUT change settles", crossing));
     foreach (hypotheses[i]) queued = hypotheses[i].model.accept(crossing, configuration);
     if (!queued) begin
       drop_cycles.push_back(c);
@@ -760,13 +857,35 @@ module correlator_tb;
         fail("AXI ready or response valid high in control reset");
   endfunction
 
+  // Ready rule at every axi_clk edge, from the pins of the cycle before
+  logic [6:0] axi_before = '0;
+  bit axi_before_judged = 1'b0;
+
+  always @(posedge axi_clk) begin
+    bit settled;
+    bit write_due;
+    bit read_due;
+    settled = axi_rst_n === 1'b1 && control_rise >= control_fall && cycle >= control_rise + 6;
+    if (settled && axi_before_judged) begin
+      write_due = axi_before[6] && axi_before[5] && !axi_before[4] && !axi_before[3];
+      read_due = axi_before[2] && !axi_before[1] && !axi_before[0];
+      if (s_axi_awready !== write_due || s_axi_wready !== write_due)
+        fail($sformatf("s_axi_awready %b and s_axi_wready %b, expected %b", s_axi_awready, s_axi_wready, write_due));
+      if (s_axi_arready !== read_due) fail($sformatf("s_axi_arready %b, expected %b", s_axi_arready, read_due));
+    end
+    axi_before = {s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_bvalid, s_axi_arvalid, s_axi_arready, s_axi_rvalid};
+    axi_before_judged = settled;
+  end
+
   always @(negedge clk) begin
-    int c = cycle;
-    check_stub(c, correlated_stub);
+    int c;
+    c = cycle;
+    observe_stub(c, correlated_stub);
     measure_latency(c);
     watch_stream(c);
     watch_control(c);
-    while (to_step.size() > 0 && to_step[0].beat0 + 3 <= c) step_models(to_step.pop_front());
+    while (to_step.size() > 0 && to_step[0].beat0 + STEP_DELAY <= c) step_models(to_step.pop_front());
+    judge_stubs(c);
     drive(c);
   end
 
@@ -825,7 +944,7 @@ module correlator_tb;
         logic [31:0] value = ((register_shadow[register] & ~byte_mask) | (data & byte_mask)) & FIELD_MASK[register];
         bit legal = register == TRIGGER ? value[2:0] inside {[1:6]} : register == READOUT ? value[7:0] >= 16 && value[10:8] != 0 : 1'b1;
         if (!legal) return SLVERR;
-        note_change(register, c, c + 9, value);
+        note_change(register, c, c + CHANGE_SETTLED, value);
         return OKAY;
       end
       4: begin
@@ -847,7 +966,7 @@ module correlator_tb;
     bit write_judged = 1'b1;
     logic [1:0] write_expected = OKAY;
     int waited = 0;
-    int presented = 0;
+    int request_cycle;
     logic [1:0] held_response = '0;
     logic [31:0] held_data = '0;
     bit write_held = 1'b0;
@@ -861,9 +980,10 @@ module correlator_tb;
     result.write_handshake = -1;
     result.read_handshake = -1;
 
+    // no accept may be in flight while the latency or window changes
     if (do_write && register_index(write_address) == 3) begin
       readout_write_busy = 1'b1;
-      first_half();
+      do first_half(); while (cycle < last_accept_beat0 + CHANGE_REACH + 4);
     end
     if (!immediate) first_half();
     s_axi_awaddr = write_address;
@@ -875,6 +995,7 @@ module correlator_tb;
     s_axi_arvalid = do_read;
     s_axi_bready = response_wait == 0;
     s_axi_rready = response_wait == 0;
+    request_cycle = axi_clk === 1'b1 ? cycle + 1 : cycle;
 
     while (write_open || read_open) begin
       bit reset_seen;
@@ -923,21 +1044,24 @@ module correlator_tb;
       // handshakes; a read in the same cycle as a write sees the old value
       if (read_pending) begin
         if (s_axi_arready === 1'b1) begin
+          if (cycle != request_cycle + 2)
+            fail($sformatf("read of %h accepted %0d axi_clk cycles after its request", read_address, (cycle - request_cycle) / 2));
           read_pending = 1'b0;
           result.read_handshake = cycle;
           shadow_at_read = register_shadow;
-        end else if (presented == 0) fail($sformatf("read of %h not accepted in its first cycle", read_address));
+        end else if (cycle == request_cycle + 2) fail($sformatf("read of %h not accepted in the cycle after its request", read_address));
       end
       if (write_pending) begin
         if (s_axi_awready !== s_axi_wready) fail("awready and wready apart");
         if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+          if (cycle != request_cycle + 2)
+            fail($sformatf("write to %h accepted %0d axi_clk cycles after its request", write_address, (cycle - request_cycle) / 2));
           write_pending = 1'b0;
           result.write_handshake = cycle;
           write_expected = apply_write(write_address, write_data, strobe, cycle, write_judged);
-        end else if (presented == 0) fail($sformatf("write to %h not accepted in its first cycle", write_address));
+        end else if (cycle == request_cycle + 2) fail($sformatf("write to %h not accepted in the cycle after its request", write_address));
       end
-      presented++;
-      if ((read_pending || write_pending) && presented > 8) begin
+      if ((read_pending || write_pending) && cycle > request_cycle + 16) begin
         fail("AXI request never accepted");
         result.lost = 1'b1;
         break;
@@ -1083,7 +1207,11 @@ module correlator_tb;
     #(period_ns * (0.25 + 0.5 * phase));
   endtask
 
+  // The crossings whose stubs are out are judged before the models are dropped
   function automatic void core_pin_low();
+    while (locked && to_step.size() > 0) step_models(to_step.pop_front());
+    if (locked) judge_stubs(cycle);
+    seen_stubs.delete();
     rst_n = 1'b0;
     core_fall = cycle;
     locked = 1'b0;
@@ -1097,7 +1225,7 @@ module correlator_tb;
   function automatic void control_pin_low();
     axi_rst_n = 1'b0;
     control_fall = cycle;
-    for (int r = 0; r < 3; r++) note_change(r, cycle, cycle + 16, RESET_VALUE[r]);
+    for (int r = 0; r < 3; r++) note_change(r, cycle, cycle + 8, RESET_VALUE[r]);
     readout_quiet_until = cycle + 24;
   endfunction
 
@@ -1133,8 +1261,8 @@ module correlator_tb;
     end
   endtask
 
-  // Returns at the second axi_clk edge after the control reset pin rose, so the
-  // next transfer is taken at the third, the first that the specification allows.
+  // Returns at the second axi_clk edge after the control reset pin rose, so the next
+  // request is at the pins in the first cycle after the synchronized release.
   task automatic after_control_release();
     int edges = 0;
     while (edges < 2) begin
@@ -1147,8 +1275,8 @@ module correlator_tb;
     for (int r = 0; r < 3; r++) begin
       register_start[r] = RESET_VALUE[r];
       register_shadow[r] = RESET_VALUE[r];
-      changes[r].delete();
     end
+    changes.delete();
     wait_cycles(10);
     at_phase($urandom_range(3));
     rst_n = 1'b1;
@@ -1331,14 +1459,11 @@ module correlator_tb;
     // key 39 reaches threshold in one crossing, key 40 of the next slice in the next
     dead = next_free_crossing();
     x = empty_crossing();
-    add_hit(x, 0, 40);
-    add_hit(x, 1, 40);
-    add_hit(x, 2, 38);
-    add_hit(x, 3, 39);
+    for (int l = 0; l < 4; l++) add_hit(x, l, 39);
     x.anode_stub[15:0] = anode(2, 80, dead);
     send(x);
     x = empty_crossing();
-    add_hit(x, 4, 41);
+    add_hit(x, 4, 40);
     x.anode_stub[15:0] = anode(2, 81, dead + 1);
     send(x);
     for (int n = 2; n < 5; n++) begin
@@ -1675,9 +1800,10 @@ module correlator_tb;
     core_rise = cycle;
   endtask
 
+  // The read is at the pins as the core reset pin rises, so its handshake is the first that the
+  // synchronized release allows.
   task automatic status_read_after_core_release();
     axi_result_t result;
-    do @(negedge clk); while (cycle < core_rise + 1 || axi_clk !== 1'b1);
     axi_transfer(1'b0, '0, '0, '0, 1'b1, 8'h10, 0, result, 1'b1);
     if (result.read_handshake > core_rise + 3) fail("STATUS read after the core reset came late");
     if (result.read_response !== OKAY || result.read_data[31:16] !== '0 || result.read_data[1:0] !== '0)
@@ -1860,6 +1986,68 @@ module correlator_tb;
     end
   endtask
 
+  // The second write and read come while the responses of the first wait, and the ready rule
+  // holds them off until the responses have been taken.
+  task automatic requests_behind_responses();
+    logic [31:0] shadow_at_read [3];
+    bit judged;
+
+    first_half();
+    s_axi_awaddr = 8'h04;
+    s_axi_wdata = 32'h0000_0023;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = 8'h08;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    second_half();
+    second_half();
+    if (s_axi_awready !== 1'b1 || s_axi_arready !== 1'b1) fail("first write and read behind no response not accepted");
+    shadow_at_read = register_shadow;
+    void'(apply_write(8'h04, 32'h0000_0023, 4'hf, cycle, judged));
+
+    first_half();
+    s_axi_wdata = 32'h0000_0014;
+    s_axi_araddr = 8'h04;
+    repeat (2) begin
+      second_half();
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY || s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY
+          || s_axi_rdata !== shadow_at_read[WINDOW])
+        fail($sformatf("responses %b %b %b %b %h held, expected OKAY and WINDOW %h", s_axi_bvalid, s_axi_bresp, s_axi_rvalid,
+                       s_axi_rresp, s_axi_rdata, shadow_at_read[WINDOW]));
+      first_half();
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    second_half();
+    first_half();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    second_half();
+    first_half();
+    second_half();
+    if (s_axi_awready !== 1'b1 || s_axi_arready !== 1'b1) fail("write and read behind taken responses not accepted");
+    shadow_at_read = register_shadow;
+    void'(apply_write(8'h04, 32'h0000_0014, 4'hf, cycle, judged));
+
+    first_half();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    second_half();
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY || s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY
+        || s_axi_rdata !== shadow_at_read[TRIGGER])
+      fail($sformatf("responses %b %b %b %b %h, expected OKAY and TRIGGER %h", s_axi_bvalid, s_axi_bresp, s_axi_rvalid,
+                     s_axi_rresp, s_axi_rdata, shadow_at_read[TRIGGER]));
+    first_half();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
   // AXI: decoding, strobes, meeting requests, responses held, writes during traffic
 
   task automatic test_axi();
@@ -1902,6 +2090,8 @@ module correlator_tb;
     axi_transfer(1'b1, 8'h04, 32'h0000_0034, 4'hf, 1'b0, 8'h00, 3, result);
     axi_transfer(1'b0, 8'h00, 32'h0, 4'h0, 1'b1, 8'h0c, 2, result);
     axi_transfer(1'b1, 8'h10, 32'h0, 4'hf, 1'b1, 8'h14, 4, result);
+    requests_behind_responses();
+    check_configuration();
 
     // STATUS clear while phase errors keep coming
     phase_errors_on = 1'b1;
