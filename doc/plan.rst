@@ -555,6 +555,15 @@ pattern logic grows with it and the rest of the slice does not, so we set it
 from the cell count measured in trial synthesis against the partition estimate
 above. An odd value keeps every bent pattern together with its opposite.
 
+Trial synthesis gave 10,619, 14,140, 16,235, 17,374 and 19,642 cells at 3, 5,
+7, 8 and 9 patterns (runs/patterns_trial.rst). We set ``PATTERNS`` to 7, the
+nearest odd value to the 17,000-cell estimate. The measured sizes replace the
+first estimates above as follows: the partition synthesizes to 15,749 cells
+with scan flops and places in a core of 688.6 x 533.1 um at 46.3%, and the
+top's own logic synthesizes to 8,220 cells, about half the estimate. The die of
+the trial placement is 2,919.2 x 1,117.9 um (runs/correlator_trial_place.rst).
+These are trial figures, and the die area is fixed at RTL freeze.
+
 Verification
 ------------
 

@@ -22,15 +22,19 @@ the four SRAMs in MY/R0 facing pairs across the top, the four partitions in
 one R0 row below them, the top's own cells (red) in the south strip, the band
 and the north strip, and the soft-blocked channels (cream).
 
-**Status: not signed off.** The design is at trial placement at both levels.
-The partition has been routed once, and the top level has not been routed.
-`signoff/pending` and `tb/pending` list every open item with its figure.
+**Status: not signed off.** Both levels are placed on the designed floorplan
+with slow-corner timing met. The partition has been routed once to GDS, and
+the top level has not been routed. `signoff/pending` lists every open item of
+the checks run so far with its figure, and the RTL is not frozen yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS within 5% (-0.62 ns) at placement | partition +0.276 ns, top +0.028 ns (functional mode) | runs/pattern_finder_trial_place (799edf9), runs/correlator_trial_place (7d79cab) |
+| partition after routing, setup at ss / hold at ff | WNS and hold slack at least 0 | +0.222 ns / +0.050 ns, DRC and LVS clean | runs/pattern_finder_first_route (4d46747) |
+| top level after routing | setup and hold at ss and ff | not routed yet | |
+| static IR drop | 1% partition, 2% top | partition 0.005% at 10.8 mW (its own feed on met4); top not analysed | runs/pattern_finder_first_route |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
 | partition utilization (placed) | 50% | 46.3% | runs/pattern_finder_trial_place |
