@@ -42,7 +42,8 @@
       "+test=axi_reset +seed=7",
       "+test=both_resets +seed=8",
       "+test=axi +seed=9",
-      "+test=phase +seed=10"
+      "+test=phase +seed=10",
+      "+test=crowded +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -412,18 +412,6 @@ package correlator_model_pkg;
       return 1'b1;
     endfunction
 
-    // Stream words of the packet at the front of the queue, with the flags and drop count given
-    function void packet_words(bit header_error, int drops, bit trailer_error, ref logic [31:0] words [$]);
-      accept_t entry = accept_queue[0];
-      words.delete();
-      words.push_back(header_word(entry, header_error, drops));
-      for (int r = 0; r < entry.count; r++) begin
-        logic [127:0] content = record_content(entry.start + r);
-        for (int w = 0; w < 4; w++) words.push_back(content[32 * w +: 32]);
-      end
-      words.push_back(trailer_word(entry, trailer_error));
-    endfunction
-
     function void header_sent();
       drops_since_header = 0;
     endfunction

@@ -194,7 +194,9 @@ module correlator_tb;
   int anode_percent_saved = 50;
   int accept_per_mille = 30;
   int outstanding_limit = 12;
-  hits_t carried_hits = '0;
+  hits_t carried_hits [3] = '{default: '0};
+  int late_percent = 10;
+  bit crowded = 1'b0;
   int readout_quiet_until = 0;
 
   // reference model copies, one per allowed order of configuration changes
@@ -208,6 +210,7 @@ module correlator_tb;
 
   // stub checks and figures
   int slots_checked = 0;
+  int record_words_checked = 0;
   int first_slot_cycle = -1;
   int last_slot_cycle = -1;
   int latency_measured = -1;
@@ -223,7 +226,6 @@ module correlator_tb;
   int hold_until = 0;
   expected_packet_t expected_packets [$];
   expected_packet_t packet;
-  logic [31:0] packet_expected [$];
   bit packet_active = 1'b0;
   int word_index = 0;
   int header_present = 0;
@@ -525,7 +527,7 @@ module correlator_tb;
       hypotheses = kept;
       note_pattern_counts();
       observed_of[entry.crossing] = entry.slot[0];
-      observed_of.delete(entry.crossing - 1024);
+      observed_of.delete(entry.crossing - 8192);
       commit_record(entry.crossing);
       merge_hypotheses();
     end
@@ -603,13 +605,12 @@ module correlator_tb;
       return;
     end
     packet = expected_packets.pop_front();
-    hypotheses[0].model.packet_words(1'b0, 0, 1'b0, packet_expected);
     packet_active = 1'b1;
     word_index = 1;
     header_present = word_present;
     trailer_must = 1'b0;
     trailer_may = 1'b0;
-    if (word[23:12] != 12'(modulo(packet.entry.accept, CROSSING_WRAP)) || int'(word[11:9]) != packet.entry.count)
+    if (word[31:9] != 23'(header_word(packet.entry, 1'b0, 0) >> 9))
       fail($sformatf("header %h, expected accept %0d and %0d records", word, modulo(packet.entry.accept, CROSSING_WRAP),
                      packet.entry.count));
 
@@ -646,9 +647,12 @@ module correlator_tb;
     end
     state = state_between(record, packet.accept_cycle, c);
     if (state != INSIDE) trailer_may = 1'b1;
-    if (state == INSIDE && committed_known.exists(record) && committed_known[record] && word !== packet_expected[word_index])
-      fail($sformatf("accept %0d record %0d word %0d: %h, expected %h", packet.entry.accept, record, part, word,
-                     packet_expected[word_index]));
+    if (state == INSIDE && committed_known.exists(record) && committed_known[record]) begin
+      logic [31:0] expected = hypotheses[0].model.record_content(record) >> (32 * part);
+      record_words_checked++;
+      if (word !== expected)
+        fail($sformatf("accept %0d record %0d word %0d: %h, expected %h", packet.entry.accept, record, part, word, expected));
+    end
     word_index++;
     packet_log[$].words++;
   endfunction
@@ -721,6 +725,15 @@ module correlator_tb;
     for (int l = 0; l < layer_count; l++) add_hit(crossing_in, l, l == 0 ? key - 1 : l == 1 ? key + 1 : key);
   endfunction
 
+  // All six layers at the offsets of the pattern farthest from the key, so no lower pattern finds them all
+  function automatic void add_pattern_track(ref stimulus_t crossing_in, input int key, input int pattern);
+    for (int l = 0; l < LAYERS; l++) begin
+      int low = PATTERN_LOW[pattern][l];
+      int high = PATTERN_HIGH[pattern][l];
+      add_hit(crossing_in, l, pattern == 0 ? key : key + (high >= -low ? high : low));
+    end
+  endfunction
+
   function automatic logic [15:0] anode(int quality, int wire_group, int bunch, bit accelerator = 1'b0);
     return {1'b1, 2'(quality), accelerator, 7'(wire_group), 5'(bunch)};
   endfunction
@@ -729,22 +742,31 @@ module correlator_tb;
     return expected_packets.size() + int'(packet_active);
   endfunction
 
+  // Some tracks have their later layers one to three crossings late, so the stretch decides whether they count
+  function automatic void add_random_track(ref stimulus_t crossing_in, input int key, input int pattern);
+    int delay = $urandom_range(99) < late_percent ? $urandom_range(3, 1) : 0;
+    int first_late = $urandom_range(5, 1);
+    for (int l = 0; l < LAYERS; l++) begin
+      int half_strip = key + PATTERN_LOW[pattern][l] + $urandom_range(PATTERN_HIGH[pattern][l] - PATTERN_LOW[pattern][l]);
+      if ($urandom_range(99) < 12) continue;
+      if (half_strip < 0 || half_strip >= HALF_STRIPS) continue;
+      if (delay > 0 && l >= first_late) carried_hits[delay - 1][l][half_strip] = 1'b1;
+      else crossing_in.hits[l][half_strip] = 1'b1;
+    end
+  endfunction
+
+  // Crowded crossings put their tracks into one group of eight keys, or two groups side by side
   function automatic stimulus_t random_crossing(int c);
     stimulus_t result = empty_crossing();
     int tracks = $urandom_range(track_limit);
-    result.hits = carried_hits;
-    carried_hits = '0;
+    int first_key = 8 * $urandom_range(19);
+    result.hits = carried_hits[0];
+    carried_hits[0] = carried_hits[1];
+    carried_hits[1] = carried_hits[2];
+    carried_hits[2] = '0;
     for (int t = 0; t < tracks; t++) begin
-      int key = $urandom_range(HALF_STRIPS - 1);
-      int pattern = $urandom_range(ALL_PATTERNS - 1);
-      bit late = $urandom_range(9) == 0;
-      for (int l = 0; l < LAYERS; l++) begin
-        int half_strip = key + PATTERN_LOW[pattern][l] + $urandom_range(PATTERN_HIGH[pattern][l] - PATTERN_LOW[pattern][l]);
-        if ($urandom_range(99) < 12) continue;
-        if (half_strip < 0 || half_strip >= HALF_STRIPS) continue;
-        if (late && l >= 3) carried_hits[l][half_strip] = 1'b1;
-        else result.hits[l][half_strip] = 1'b1;
-      end
+      int key = crowded ? first_key + $urandom_range(15) : $urandom_range(HALF_STRIPS - 1);
+      add_random_track(result, key < HALF_STRIPS ? key : key - 8, $urandom_range(ALL_PATTERNS - 1));
     end
     for (int l = 0; l < LAYERS; l++)
       if ($urandom_range(99) < noise_percent) result.hits[l][$urandom_range(HALF_STRIPS - 1)] = 1'b1;
@@ -1291,7 +1313,8 @@ module correlator_tb;
     else if (latency_measured != STUB_LATENCY)
       fail($sformatf("latency %0d cycles, the specification's %0d", latency_measured, STUB_LATENCY));
     $display("FIGURE latency_cycles %0d", latency_measured < 0 ? 99 : latency_measured);
-    $display("checked %0d crossings and %0d packets (%0d cut by a core reset)", slots_checked, packet_log.size(), packets_cut);
+    $display("checked %0d crossings, %0d record words and %0d packets (%0d cut by a core reset)", slots_checked,
+             record_words_checked, packet_log.size(), packets_cut);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
@@ -1386,6 +1409,29 @@ module correlator_tb;
     drain();
     if (slots_checked > 0)
       $display("FIGURE cycles_per_crossing %.3f", real'(last_slot_cycle - first_slot_cycle + 2) / real'(slots_checked));
+  endtask
+
+  // crowded: many tracks in one group of keys, and most records read back
+
+  task automatic test_crowded();
+    configure(32'h0000_0003, 32'h0000_7f00, 32'h0000_0710);
+    lock_core();
+    random_traffic = 1'b1;
+    crowded = 1'b1;
+    track_limit = 5;
+    late_percent = 30;
+    anode_percent = 80;
+    accept_per_mille = 150;
+    wait_crossings(600);
+
+    for (int n = 0; n < 6; n++) begin
+      axi_write(8'h04, {26'b0, 2'($urandom_range(3)), 1'b0, 3'($urandom_range(5, 3))});
+      wait_crossings(300);
+    end
+
+    crowded = 1'b0;
+    random_traffic = 1'b0;
+    drain();
   endtask
 
   // tracks: one report per track, slice edges, chamber ends
@@ -1518,6 +1564,19 @@ module correlator_tb;
     anode_percent = anode_percent_saved;
   endtask
 
+  // Tracks of full layer count in one crossing, with two anode stubs of unequal quality, so the
+  // candidate order decides which key takes which stub. The records are read back.
+  task automatic send_close_tracks(int key0, int pattern0, int key1, int pattern1, int key2 = -1, int pattern2 = 0);
+    stimulus_t x = empty_crossing();
+    int start = next_free_crossing();
+    add_pattern_track(x, key0, pattern0);
+    add_pattern_track(x, key1, pattern1);
+    if (key2 >= 0) add_pattern_track(x, key2, pattern2);
+    x.anode_stub = {anode(1, key1 % 128, start), anode(3, key0 % 128, start)};
+    send(x);
+    send_accept_at(start + 16);
+  endtask
+
   task automatic test_ranking();
     stimulus_t x;
     int equal;
@@ -1583,6 +1642,22 @@ module correlator_tb;
     send(x);
     send_accept_at(ranked + 16);
     send_idle(20);
+
+    // ties and near ties between close keys, in every slice and across slice edges
+    for (int i = 0; i < SLICES; i++) begin
+      int base = SLICE_KEYS * i;
+      send_close_tracks(base + 10, 0, base + 11, 0);
+      send_close_tracks(base + 20, 0, base + 22, 0);
+      send_close_tracks(base + 3, 1, base + 6, 0);
+      send_close_tracks(base + 32, 0, base + 37, 0, base + 34, 2);
+      send_close_tracks(base + 1, 0, base + 5, 0, base + 9, 0);
+      send_close_tracks(base + 17, 3, base + 29, 1, base + 25, 1);
+    end
+    for (int b = 40; b < HALF_STRIPS; b += 40) begin
+      send_close_tracks(b - 1, 0, b + 1, 0);
+      send_close_tracks(b - 2, 1, b, 0);
+      send_close_tracks(b - 30, 0, b + 10, 0);
+    end
 
     // centre masked
     quiet_window_change(32'h0000_7700);
@@ -1811,6 +1886,13 @@ module correlator_tb;
                      result.read_response, result.read_handshake, core_rise));
   endtask
 
+  // The first crossings after a core reset bring anode stubs but no tracks, so a hit that the
+  // reset failed to clear would show as a stub of its own.
+  task automatic tracks_after_reset();
+    track_limit = 0;
+    anode_percent = 100;
+  endtask
+
   task automatic test_core_reset();
     axi_result_t result;
     logic [31:0] data;
@@ -1839,6 +1921,8 @@ module correlator_tb;
     wait_crossings(60);
 
     for (int k = 0; k < 4; k++) begin
+      track_limit = 10;
+      wait_crossings(3);
       fork
         axi_transfer(k % 2 == 0, 8'h04, 32'h0000_0013, 4'hf, k % 2 == 1, 8'h10, k, result);
         begin
@@ -1853,6 +1937,7 @@ module correlator_tb;
       axi_write(8'h08, k % 2 == 0 ? 32'h0000_7f01 : 32'h0000_3e02);
       forced_accepts = 1;
       wait_cycles(4);
+      tracks_after_reset();
       fork
         core_high_at((k + 2) % 4);
         begin
@@ -1865,7 +1950,10 @@ module correlator_tb;
         end
       join
       check_configuration();
-      wait_crossings(60);
+      wait_crossings(6);
+      track_limit = 3;
+      anode_percent = 50;
+      wait_crossings(54);
     end
     random_traffic = 1'b0;
     drain();
@@ -1969,8 +2057,11 @@ module correlator_tb;
       ready_percent = 80;
       wait_crossings(150);
       readout_quiet_until = cycle + 1000000;
+      track_limit = 10;
+      wait_cycles(2 * CHANGE_REACH);
       at_phase($urandom_range(3));
       exact_resets(1'b1, 1'b1, $urandom_range(800) * period_ns / 4000.0, 100.0);
+      tracks_after_reset();
       fork
         begin
           after_control_release();
@@ -1980,7 +2071,10 @@ module correlator_tb;
         lock_core();
       join
       readout_quiet_until = cycle + 30;
-      wait_crossings(150);
+      wait_crossings(6);
+      track_limit = 3;
+      anode_percent = 50;
+      wait_crossings(144);
       random_traffic = 1'b0;
       drain();
     end
@@ -2173,6 +2267,7 @@ module correlator_tb;
     start_run();
     case (test_name)
       "workload": test_workload();
+      "crowded": test_crowded();
       "tracks": test_tracks();
       "ranking": test_ranking();
       "readout": test_readout();
