@@ -44,7 +44,7 @@ the checks run so far with its figure, and the RTL is not frozen yet.
 | partition size | about 17,000 cells | 15,749 synthesized, 16,251 placed (PATTERNS = 7) | runs/patterns_trial, runs/pattern_finder_trial_place |
 | top's own size | about 15,000 cells | 8,220 synthesized, 11,263 placed | runs/correlator_trial_place |
 | placed cells in all | about 83,000 | 76,267 (taps aside) | runs/correlator_trial_place |
-| mutants caught (all / control) | at least 85% / 70% | correlator 93.3% / 95%, pattern_finder 96.7% / 100% | function checks from a clean clone |
+| mutants caught (all / control) | at least 85% / 70% | correlator 93.3% / 95%, pattern_finder 96.7% / 100% | function checks from a clean clone at 687b88a |
 | scan chains | at most 700 flops, one clock each | partition 4 x 645, top 7 on clk (at most 371) and 1 on axi_clk (70) | floorplan check |
 
 ## Layout of the repository
