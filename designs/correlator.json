@@ -17,6 +17,7 @@
     "rtl/accept_queue.sv",
     "rtl/read_sequencer.sv",
     "rtl/readout_buffer.sv",
+    "rtl/stream_slice.sv",
     "rtl/control_registers.sv",
     "rtl/correlator.sv"
   ],

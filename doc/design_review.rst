@@ -3,7 +3,7 @@ Correlator design review
 
 This table keeps the faults found by working concrete cases through the plan.
 R1 to R14 were found in the first plan, S1 to S5 in the plan as revised, and
-I1 to I5 during the implementation. Each row gives the failing case, its
+I1 to I7 during the implementation. Each row gives the failing case, its
 severity, the fix now in Correlator plan and Correlator interface, and the
 testbench run or implementation check that covers it.
 
@@ -226,3 +226,25 @@ testbench run or implementation check that covers it.
      - Delay cells at the ``axi_clk`` root bring its mean arrival to within
        half a cell of ``clk``'s (five cells, 0.06 ns left).
      - the top's clock-tree stage, which prints the gap
+   * - I6. ``readout_ready`` cannot reach the read sequencer in its cycle
+     - The input has a budget of 5.6 ns at the east end of the south strip,
+       and it steered the read sequencer's state in the band through about
+       4 ns of logic after a wire across the partition row. Sign-off of the
+       first routed top missed setup there by 1.136 ns at ss (93 endpoints).
+     - serious
+     - A register slice (``stream_slice``) at the stream's pins: the pins
+       are driven from its registers, ``readout_ready`` steers only the
+       slice, and the sequencer sees a ready that comes from a register. The
+       slice holds two words, so the valid and ready rule is kept at full
+       rate, and a packet leaves one cycle later (Correlator interface,
+       Packets).
+     - ``readout``, ``workload``, ``crowded``; the top's slack check
+   * - I7. An unknown start value of the fetch count reaches the stream
+     - In four-state simulation of the routed top, ``readout_valid`` and
+       ``readout_last`` turned X after the first packet: the read
+       sequencer's ``fetch_remaining`` had no reset, and its bit 0 logic read
+       the unknown old value on both sides of an OR as it loaded.
+     - minor
+     - ``fetch_remaining`` is reset with the rest of the sequencer's control
+       state.
+     - the four-state run with readout traffic

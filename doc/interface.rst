@@ -454,7 +454,9 @@ order (words 0 to 3 of each) and a trailer. ``readout_last`` is high with the
 trailer only. The stream follows the valid and ready rule: a word is taken in a
 cycle in which ``readout_valid`` and ``readout_ready`` are both high, and while
 ``readout_valid`` is high without ``readout_ready`` the word and
-``readout_last`` hold. Packets leave in accept order.
+``readout_last`` hold. Packets leave in accept order. The stream's pins are
+driven from registers, and ``readout_ready`` goes only into registers beside
+its pin, so the receiver may take the stream's words in every cycle.
 
 .. list-table:: Header
    :header-rows: 1

@@ -282,10 +282,14 @@ Counting its own packet's 15 crossings as well, the packet is read in time when
 ``L + 240 + 15`` is below 512, that is up to ``L`` = 256, and the 8-bit
 register stops at 255.
 
-The stream's output registers sit at the east end of the south strip beside
-their pins, so the stream words travel south through a partition channel and
-``readout_ready`` travels north to the band. That input crosses the partition
-row within its cycle, and it is one of the top paths we watch.
+The stream leaves through a register slice, ``stream_slice``, at the east end
+of the south strip beside its pins. The read sequencer's output register stays
+in the band, and its words travel south through a partition channel to the
+slice with a whole cycle. ``readout_ready`` steers only the slice, whose own
+ready travels north to the sequencer from a register. The slice holds two
+words, the one on the pins and the one that left the sequencer in the cycle in
+which ``readout_ready`` fell, so the stream still runs at one word a cycle and
+each packet starts one cycle later (Correlator design review, I6).
 
 Control registers
 -----------------
@@ -740,10 +744,16 @@ The RTL is frozen at commit 799edf9, the last commit that changed ``rtl/``,
 after the first routing of both levels. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, and its commit
 message names it. The run record Top-level first route gives two such
-candidates that are still open: the ``readout_ready`` input reaches
-the read sequencer's state logic through about 4 ns of logic and misses setup
-by 1.26 ns, and the record halves cross the partition row into the band with
-1.0 ns too little. Both can be closed in the layout first.
+candidates: the ``readout_ready`` input reaches the read sequencer's state
+logic through about 4 ns of logic and misses setup by 1.26 ns, and the record
+halves cross the partition row into the band with 1.0 ns too little. The first
+is an RTL change, the stream slice (Correlator design review, I6), made with
+the sign-off slack report of release 1.0 as its reason. The second is an
+undriven long wire (a buffer on 0.9 pF), which repair on the global routes
+fixes in the layout. The four-state run with readout traffic gave a third
+reason, and the read sequencer's fetch count gained its reset (Correlator
+design review, I7). Both changes are in one commit after 799edf9, named in the
+run record Top-level repair on global routes.
 
 The measured areas fix the die as a goal:
 

@@ -41,6 +41,11 @@ module correlator (
 );
 
   logic                  core_rst_n;
+
+  logic [31:0]           stream_data;
+  logic                  stream_valid;
+  logic                  stream_last;
+  logic                  stream_ready;
   logic                  control_rst_n;
 
   logic [2:0]            cfg_threshold;
@@ -295,13 +300,27 @@ module correlator (
     .cfg_latency       (cfg_latency),
     .cfg_record_window (cfg_record_window),
     .clear_overflow    (clear_overflow),
-    .readout_data      (readout_data),
-    .readout_valid     (readout_valid),
-    .readout_last      (readout_last),
-    .readout_ready     (readout_ready),
+    .readout_data      (stream_data),
+    .readout_valid     (stream_valid),
+    .readout_last      (stream_last),
+    .readout_ready     (stream_ready),
     .queue_level       (queue_level),
     .overflow          (overflow),
     .dropped           (dropped)
+  );
+
+  // register slice beside the stream's pins
+  stream_slice u_stream_slice (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .in_data       (stream_data),
+    .in_valid      (stream_valid),
+    .in_last       (stream_last),
+    .in_ready      (stream_ready),
+    .readout_data  (readout_data),
+    .readout_valid (readout_valid),
+    .readout_last  (readout_last),
+    .readout_ready (readout_ready)
   );
 
 endmodule

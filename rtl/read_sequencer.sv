@@ -114,9 +114,20 @@ module read_sequencer (
   always_ff @(posedge clk) begin
     if (fetch_taken) begin
       fetch_crossing <= fetch_start;
-      fetch_remaining <= fetch_window;
     end else if (capture) begin
       fetch_crossing <= fetch_crossing + 12'd1;
+    end
+  end
+
+  // The count of records still to fetch has a reset, since fetch_active
+  // reads it: without one, an unknown start value reaches the stream's
+  // valid in four-state simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_remaining <= 3'd0;
+    end else if (fetch_taken) begin
+      fetch_remaining <= fetch_window;
+    end else if (capture) begin
       fetch_remaining <= fetch_remaining - 3'd1;
     end
   end

@@ -82,7 +82,7 @@ set partition_row [expr {3 * $partition_step + $partition_width}]
 set die_width [snap [expr {max($sram_row, $partition_row)}] $track_pitch]
 puts [format "SRAM row %.2f um, partition row %.2f um, die width %.2f um" $sram_row $partition_row $die_width]
 
-# each strip's own cells; the stream's output registers sit by their pins in the south strip
+# each strip's own cells; the registers that drive the stream's pins sit by them in the south strip
 set stream_registers {}
 foreach port [bits {readout_data* readout_valid readout_last}] {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {

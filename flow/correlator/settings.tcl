@@ -26,7 +26,7 @@ set sdc_flow constraints/correlator.flow.sdc
 
 # floorplan, with each strip's logic found by its instances
 set strip_modules {
-    south {u_hit_input u_candidate_merge u_anode_window u_coincidence u_record_builder}
+    south {u_hit_input u_candidate_merge u_anode_window u_coincidence u_record_builder u_stream_slice}
     band {u_readout_buffer}
     north {u_control}
 }
