@@ -55,7 +55,7 @@ $(PF)/4_pdn.odb: $(PF)/4_pdn.inputs
 	$(OPENROAD) flow/pattern_finder/pdn.tcl 2>&1 | tee $(PF)/4_pdn.log
 
 $(PF)/5_place.inputs: $(PF)/4_pdn.odb FORCE
-	@scripts/stamp.sh $@ $< flow/pattern_finder/place.tcl flow/common/scan.tcl flow/common/checks.tcl $(PF_OPENROAD)
+	@scripts/stamp.sh $@ $< flow/pattern_finder/place.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/fanout_tree.tcl $(PF_OPENROAD)
 $(PF)/5_place.odb: $(PF)/5_place.inputs
 	$(OPENROAD) flow/pattern_finder/place.tcl 2>&1 | tee $(PF)/5_place.log
 

@@ -78,6 +78,11 @@ set_output_delay {*}$control -min 0.0 [get_ports {scan_out[23]}]
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$control 0.0 [get_ports axi_rst_n]
 # Both resets are asynchronous at the pins, so their paths into the synchronizers (and past them in scan test) are bounded to one clk period.
+# In shift the bypass carries rst_n on to every flop's reset, in the partitions too. The bound counts
+# from the mean clock arrival, so about 6.8 ns at ss are left for the wire and both levels' reset
+# trees. The partition builds its reset as a balanced tree for that reason; left to repair, it was a
+# chain of up to 14 buffers and missed by 2.47 ns in flat timing (run record Own checks on the first
+# routed design).
 set_max_delay 12.475 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # The asynchronous resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -38,8 +38,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports {dead_west_in[*] dead_east_in[*]
 set_output_delay {*}$outside -max 10.1 [get_ports {dead_west_out[*] dead_east_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dead_west_out[*] dead_east_out[*]}]
 
-# candidates, to the merge near the row centre
-set_output_delay {*}$outside -max 10.1 [get_ports {candidate0[*] candidate1[*]}]
+# candidates, to the merge near the row centre. Revised once from 10.1 ns after flat timing of both
+# routed levels showed the end slices' candidates missing by up to 0.19 ns at the merge (run record
+# Partition budgets, first record): the slice now has 1.7 ns from its clock to these pins. Frozen.
+set_output_delay {*}$outside -max 10.4 [get_ports {candidate0[*] candidate1[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {candidate0[*] candidate1[*]}]
 
 # scan chains, wired straight to the top's pins with their 5.6 and 6.2 ns budgets

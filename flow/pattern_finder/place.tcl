@@ -32,8 +32,23 @@ set flops {}
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lappend flops [lindex $entry 2] }
 stitch_chains [split_chains $flops $chain_count]
 
-# port buffers and electrical repair
+# port buffers, the reset tree and electrical repair
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
+# In shift the top's reset pin reaches every flop's reset through the synchronizer's bypass, within
+# the one clk period that the constraints give the resets, so the partition's share must be short.
+# Left to the placer's and repair_design's buffering, its 835 loads hung on a chain of up to 14
+# buffers (6.4 ns).
+source flow/common/fanout_tree.tcl
+set port_loads [lmap iterm [[port_net rst_n] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] != 1} {
+    puts "Error: rst_n has [llength $port_loads] loads after buffer_ports, one port buffer expected"
+    exit 1
+}
+set reset_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+set reset_net [$reset_net getName]
+# Timing-driven global placement has already buffered it as a chain, which goes first.
+puts "reset net $reset_net: [flatten_buffers [[ord::get_db_block] findNet $reset_net]] buffers taken out"
+puts "reset tree on $reset_net: [build_fanout_tree $reset_net reset_tree $reset_tree_leaf $reset_tree_branch] buffers, leaves first"
 estimate_parasitics -placement
 repair_design
 

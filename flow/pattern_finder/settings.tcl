@@ -25,3 +25,6 @@ set chain_count 4
 set place_density 0.60
 # Flops are taken in bands of this many rows, alternately west to east and back, when the chains are stitched.
 set chain_band_rows 9
+# reset tree: {cell loads} at the leaves and at each level above
+set reset_tree_leaf {sky130_fd_sc_hd__buf_4 24}
+set reset_tree_branch {sky130_fd_sc_hd__buf_8 6}
