@@ -4,16 +4,31 @@
 set thread_count 8
 
 # clock tree and repair
+# Repeaters every 100 um along the tree's long branches. Without them, branches of up to 0.56 pF
+# with 0.84 ns of slew at ss spread the port registers' clock up to 0.85 ns from the mean after
+# routing; at the tree stage the spread fell from +0.459 to +0.367 ns (run record Top-level repair
+# on global routes).
+set cts_buffer_distance 100
 set hold_margin 0.05
 set setup_margin 0.02
 
 # global route
-# The top's wiring runs along thin strips, so less of met1 and met3 is held back than in the partition.
-set layer_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1}
-# An overflow of a few hundred single tracks, spread over the strips, is left to the detailed router.
-set max_overflow 500
-set slew_margin 20
+# The top's wiring runs along thin strips, so less of each layer is held back than in the partition.
+# With 0.3, 0.3, 0.1 and 0.1 the route ended with an overflow of 160 to 280 at the channels and the
+# macros' edges, and the resizer's incremental route updates during repair then never finished;
+# with 0.2, 0.2, 0.05 and 0.05 the route after repair_design overflowed by 14 in the band (run record
+# Top-level repair on global routes).
+set layer_adjustments {met1 0.1 met2 0.1 met3 0 met4 0}
+# A few overflowing cells after repair are left to the detailed router.
+set max_overflow 50
+# The antenna diodes load the long nets after repair_design: a margin of 30 left slew misses on a top.
+set slew_margin 50
+# rounds of setup and hold repair on the global routes
+set timing_rounds 3
+# rounds of diodes and detailed routing on the routed wires
+set route_antenna_rounds 2
 set cap_margin 20
+set antenna_iterations 3
 
 # The scan enable crosses the whole die and misses a clk period in the flow's SDC, which leaves it
 # free so that hold repair sees the shift paths. Setup is repaired with the test pins held at 0,

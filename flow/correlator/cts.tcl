@@ -19,7 +19,8 @@ set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_p
 # The partitions' clock pins carry their own tree's insertion delay in their Liberty views
 # (min and max clock tree paths), and the builder balances the top's registers and SRAMs against it.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+    -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 detailed_placement
 report_clock_skew -digits 3

@@ -22,18 +22,24 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# the overflow in a congestion report, summed over its cells
+proc congestion_overflow {report} {
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $file]] { incr overflow $value }
+        close $file
+    }
+    return $overflow
+}
+
 # global route
 dict for {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 # Overflow that the router's own iterations leave stops the stage, with the congestion report kept.
 set congestion_report $build_dir/reports/7_grt.congestion.rpt
 file delete $congestion_report
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report -verbose
-set overflow 0
-if {[file exists $congestion_report]} {
-    set file [open $congestion_report]
-    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $file]] { incr overflow $value }
-    close $file
-}
+set overflow [congestion_overflow $congestion_report]
 puts "global route overflow: $overflow"
 if {$overflow > $max_overflow} {
     puts "FAIL global route leaves an overflow of $overflow (see $congestion_report)"
@@ -45,31 +51,78 @@ estimate_parasitics -global_routing
 report_slack 7_grt_before_repair
 report_functional 7_grt_before_repair
 
-# Repair, then a second full route. On global-route parasitics the router reroutes each net that
-# repair touches and did not finish a repair in 15 minutes, so repair works from placement estimates
-# here, and the extracted wires of the routed stage are the check.
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_both_modes
-detailed_placement
-file delete $congestion_report
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report -verbose
-set overflow 0
-if {[file exists $congestion_report]} {
-    set file [open $congestion_report]
-    foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $file]] { incr overflow $value }
-    close $file
+# Repair on the global routes. The resizer reads the routed wires of every net that it leaves alone
+# and estimates the ones that it changes from placement (EST-0027), and a new route follows each
+# round. Updating the routes incrementally instead did not finish: after repair_design's thousand
+# buffers and their legalization the router's incremental update spent over ten minutes in maze
+# routing (run record Top-level repair on global routes), while a whole route takes under two.
+proc route_again {stage} {
+    global congestion_report max_overflow build_dir
+    file delete $congestion_report
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report
+    set overflow [congestion_overflow $congestion_report]
+    puts "global route overflow after $stage: $overflow"
+    if {$overflow > $max_overflow} {
+        puts "FAIL global route leaves an overflow of $overflow after $stage (see $congestion_report)"
+        write_db $build_dir/7_grt_failed.odb
+        exit 1
+    }
+    estimate_parasitics -global_routing
 }
-puts "global route overflow after repair: $overflow"
+set step_start [clock seconds]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+route_again repair_design
+puts "repair_design and a new route took [expr {[clock seconds] - $step_start}] s"
+report_slack 7_grt_after_design
+
+# Setup and hold, a round at a time with a new route, until a round leaves nothing to repair.
+for {set round 1} {$round <= $timing_rounds} {incr round} {
+    set step_start [clock seconds]
+    repair_both_modes
+    detailed_placement
+    route_again "repair_timing round $round"
+    puts "repair_timing round $round and a new route took [expr {[clock seconds] - $step_start}] s"
+    report_slack 7_grt_after_timing_$round
+    set_case_analysis 0 [get_ports $test_pins]
+    set setup [worst_slack -max -corner ss]
+    unset_case_analysis [get_ports $test_pins]
+    if {$setup >= 0 && [worst_slack -min -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} break
+}
+
+# Antenna diodes and jumpers on the global routes, one iteration a round. The router's update of the
+# routes after the diodes are placed stops on their local congestion (GRT-0232, a few cells over),
+# which is caught, and the routes are then kept with that congestion by an empty incremental round.
+# A new route from scratch would drop the jumpers, so none follows (run record Top-level repair on
+# global routes).
+write_db $build_dir/7_grt_before_antennas.odb
+for {set round 1} {$round <= $antenna_iterations} {incr round} {
+    set step_start [clock seconds]
+    if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
+        puts "antenna round $round: $message"
+    }
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    puts "antenna round $round took [expr {[clock seconds] - $step_start}] s, overflow [congestion_overflow $congestion_report]"
+}
+estimate_parasitics -global_routing
+report_slack 7_grt_after_antennas
+
+# Hold again, since the diodes and jumpers change the wires, with the routes updated in place.
+set step_start [clock seconds]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+set overflow [congestion_overflow $congestion_report]
+puts "hold repair after the diodes took [expr {[clock seconds] - $step_start}] s, overflow $overflow"
 if {$overflow > $max_overflow} {
-    puts "FAIL global route leaves an overflow of $overflow after repair (see $congestion_report)"
+    puts "FAIL global route leaves an overflow of $overflow after the diodes (see $congestion_report)"
     write_db $build_dir/7_grt_failed.odb
     exit 1
 }
 
-# The antenna repair is left out here. It put in 2,715 diodes for 906 nets and then spent over ten
-# minutes rerouting them without finishing, for the same reason as repair above, so the routed stage
-# counts the nets over the ratio instead.
 global_connect
 check_placement -verbose
 

@@ -19,10 +19,25 @@ set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_p
 set drc_report $build_dir/reports/8_route.drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
-# Antenna repair on this die reroutes too slowly to finish (see the global-route stage), so the nets
-# over the ratio are counted and reported, and they are an open item rather than a stage failure.
-set antenna_nets [check_antennas -report_file $build_dir/reports/8_route.antenna.rpt]
-puts "antenna check: $antenna_nets nets over the ratio"
+# Diodes for the nets that the global-route repair left over the ratio, a round at a time on the
+# routed wires. Only the diodes move in legal placement, since a moved cell would land under wires
+# that are not routed again. The router's update of the global routes can stop on the diodes'
+# congestion (GRT-0232); the detailed router then routes the touched nets from the guides it has.
+set round 0
+while 1 {
+    set antenna_nets [check_antennas -report_file $build_dir/reports/8_route.antenna.rpt]
+    puts "antenna check $round: $antenna_nets nets over the ratio"
+    if {$antenna_nets == 0 || [incr round] > $route_antenna_rounds} break
+    set placed [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+    if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
+        puts "antenna repair round $round: $message"
+    }
+    foreach inst $placed { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+    global_connect
+    detailed_route -output_drc $drc_report -verbose 1
+}
 
 set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
