@@ -123,3 +123,46 @@ top's registers, for the 642 registers on the paths of the core's data pins:
 The flow takes repeaters every 100 um. Release 1.0's spread at the tree
 stage (+0.459 ns) grew to +0.85 ns once routed, so this is a better start and
 not yet a proof; the sign-off's clocks check decides.
+
+Closure run 1 (commit 396fd20)
+------------------------------
+
+The RTL of 5c7d4a9 (stream slice, fetch count reset), the partition
+re-closed on its revised budgets (ea855f7, run record Partition budgets,
+second record) and the stage above, built with ``make correlator-finish
+correlator-views-final`` in the working build folder, eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 63 s; functional ss setup +0.045 ns, ff hold +0.049 ns on placement
+       estimates
+   * - global route, first route
+     - overflow 0; functional ss setup -0.588 ns on the global routes
+   * - ``repair_design``
+     - 1,593 slew and 37 capacitance misses, 729 buffers on 516 nets; with
+       its new route 70 s, overflow 0
+   * - ``repair_timing``
+     - round 1: 2 setup buffers, 29 hold buffers, 23 s; round 2: 4 hold
+       buffers, 20 s, and nothing left (functional setup and hold at ss and
+       ff all met on the global routes)
+   * - antenna rounds
+     - 858 nets, then 37, then 2 (487, 26 and 0 jumpers; 2,725, 85 and 10
+       diodes), 20 s in all, overflow 0
+   * - whole global-route stage
+     - 184 s; functional ss setup +0.101 ns, ff hold +0.047 ns
+   * - detailed route
+     - 0 violations after about an hour (slower to converge than release
+       1.0's 35 minutes: 676 violations after the 8th iteration against
+       230); then 103 nets over the ratio on the routed wires
+   * - diodes on the routed wires
+     - round 1: 341 diodes, 38 minutes of routing, 20 nets left; round 2:
+       49 diodes, 35 minutes, 6 nets left; 0 routing violations. 8,049 s
+       for the stage.
+   * - routed, extracted
+     - functional ss setup +0.225 ns; ff hold -0.049 ns in the flow's
+       constraints (test pins free, so shift paths are included); 16,577
+       cells, 187,803 um2

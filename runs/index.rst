@@ -188,3 +188,23 @@ is given too. A dash marks a figure that the stage does not produce.
      - 
      - 0
      - 167,768
+   * - :doc:`correlator_grt_repair`, trial 6
+     - correlator
+     - 9dc320b
+     - global route with repair and antenna rounds on release 1.0's tree
+     - -0.088 (func)
+     - 
+     - -0.091 (ff)
+     - 3
+     - 
+     - 
+   * - :doc:`partition_budgets_second`, partition re-closed on the revised budgets
+     - pattern_finder
+     - ea855f7
+     - GDS and sign-off, PASS
+     - +0.284
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - 177,105
