@@ -56,8 +56,8 @@ missing, older than its database, or of the wrong corner.
      - ``correlator.func.sdc``, ``correlator.shift.sdc``
      - ``pattern_finder.func.sdc``, ``pattern_finder.shift.sdc``
 
-The folder also holds the partition budget record (Partition budgets, first
-record). Each SPEF is extracted in the same session as its corner's Liberty.
+The folder also holds the partition budget record (Partition budgets, second
+record, with the frozen set). Each SPEF is extracted in the same session as its corner's Liberty.
 Their total wire capacitance on the top, 343.2, 317.7 and 281.8 pF at ss, tt
 and ff, is the same as the sign-off run's own extraction. The ss, tt and ff
 corners are 1.60 V and 100 C, 1.80 V and 25 C, and 1.95 V and -40 C, with
@@ -482,13 +482,14 @@ Partition port budgets
 ----------------------
 
 The partition is timed alone against one set of budgets, which must hold in
-all four places. The set below is the one in force, and the record that goes
-with it is Partition budgets, first record (flat timing of 66f3c20, both
-levels with their parasitics). The set may be revised once from that record,
-so the hand-off names the record that belongs to its views. At release 1.0
-the set has been neither revised nor frozen. Budgets count from
-the mean clock arrival inside the partition, inputs are driven by
-``sky130_fd_sc_hd__buf_2`` and outputs load 15 fF.
+all four places. The set below was revised once, from flat timing of release
+1.0's layout (Partition budgets, first record): the candidate outputs went
+from 10.1 to 10.4 ns and nothing else changed. It is frozen at commit ea855f7,
+and the record that goes with the hand-off's views is Partition budgets,
+second record, which gives each instance's port slack before and after the
+revision in both modes. Budgets count from the mean clock arrival inside the
+partition, inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs load
+15 fF.
 
 .. list-table::
    :header-rows: 1
@@ -502,51 +503,52 @@ the mean clock arrival inside the partition, inputs are driven by
      - top's hit registers below the slice
      - input 1.2 ns
      - input 1.2 ns
-     - +3.473 / +0.530
+     - +4.567 / +0.437
    * - ``hit_first``
      - top, near the row centre
      - input 2.8 ns
      - input 2.8 ns
-     - +4.726 / +0.874
+     - +5.354 / +0.703
    * - ``rst_n``
      - top's core reset synchronizer
      - input 2.8 ns
      - input 2.8 ns
-     - +0.476 / +1.185
+     - +5.287 / +0.634 (shift setup +1.364)
    * - ``cfg_threshold``, ``cfg_stretch``
      - control registers
      - input 2.8 ns
      - input 2.8 ns
-     - +3.831 / +1.090
+     - +4.995 / +1.063
    * - ``dead_west_in``, ``dead_east_in``
      - neighbouring slice
      - input 3.2 ns
      - input 3.2 ns
-     - +3.088 / +0.960
+     - +3.559 / +0.960
    * - ``dead_west_out``, ``dead_east_out``
      - neighbouring slice
      - output 10.1 ns
      - output 10.1 ns
-     - +3.088 / +0.960
+     - +3.559 / +0.960
    * - ``candidate0``, ``candidate1``
      - ``candidate_merge``
-     - output 10.1 ns
-     - output 10.1 ns
-     - -0.185 / +0.367
+     - output 10.4 ns
+     - output 10.4 ns
+     - +0.019 / +0.364
    * - ``scan_in``
      - top's pins
      - input 7.6 ns
      - input 18.0 ns
-     - +2.182 / +0.199
+     - +2.059 / +0.137
    * - ``scan_out``
      - top's pins
      - output 8.2 ns
      - output 18.0 ns
-     - +1.611 / +0.493
+     - +1.227 / +0.545
 
-The slack column is the worst of the four instances, setup at ss and hold at
-the worse of ss and ff, in ``func``. Only the candidate outputs of ``u_slice0``
-and ``u_slice1`` miss, by up to 0.185 ns.
+The slack column is the worst of the four instances in ``func``, setup at ss
+and hold at ff, from flat timing of closure run 1 (the partition of ea855f7
+and the top of 396fd20). Every port of every instance meets both in both
+modes.
 
 Limits
 ------

@@ -539,7 +539,7 @@ of ``constraints/pattern_finder.func.sdc``.
    * - ``candidate0``, ``candidate1``
      - ``candidate_merge`` near the row centre
      - 1.6 mm
-     - output 10.1 ns
+     - output 10.4 ns (10.1 ns before the one revision)
    * - ``scan_in``
      - the top's pins
      - 1.6 mm
@@ -563,9 +563,15 @@ scan pins take the top's own 5.6 and 6.2 ns plus 2.0 ns of wire.
 
 The configuration actually comes from ``control_registers`` in the north strip
 and reaches the partitions through the channels, a longer route than the
-1.6 mm assumed for it. The budgets are revised once from flat timing with
-extracted parasitics on both levels, and each instance's port slack is recorded
-before and after. That revision must check this route first.
+1.6 mm assumed for it. The budgets were revised once from flat timing with
+extracted parasitics on both levels (run record Partition budgets, first
+record): the configuration arrived with 3.8 ns to spare, and only the end
+slices' candidates missed, by up to 0.19 ns. The candidates' budget went from
+10.1 to 10.4 ns, so a slice now has 1.7 ns from its clock to those pins, and
+every other budget stayed. The partition was closed again against that set
+and the top rebuilt on its views. The set is frozen at commit ea855f7, and
+the run record Partition budgets, second record gives each instance's port
+slack before and after, in both modes.
 
 Size parameter
 --------------

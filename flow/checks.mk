@@ -9,14 +9,16 @@ STA := sta -no_init -no_splash -threads 2 -exit
 # Routed results of both levels. Other builds can be named on the command line.
 TOP_FINAL_ODB ?= $(CR)/9_final.odb
 TOP_FINAL_NETLIST ?= $(CR)/9_final.v
-TOP_SPEF_SS ?= $(CR)/8_route_ss.spef
-TOP_SPEF_FF ?= $(CR)/8_route_ff.spef
+# The top's SPEF is the hand-off's, extracted from the final database, whose nets the finish stage
+# may rename (finish.tcl).
+TOP_SPEF_SS ?= $(CR)/final/correlator_ss.spef
+TOP_SPEF_FF ?= $(CR)/final/correlator_ff.spef
 PARTITION_FINAL_ODB ?= $(PF)/9_final.odb
 PARTITION_FINAL_NETLIST ?= $(PF)/9_final.v
 PARTITION_SPEF_SS ?= $(PF)/8_route_ss.spef
 PARTITION_SPEF_FF ?= $(PF)/8_route_ff.spef
 IR_CORNER ?= ss
-IR_TOP_SPEF ?= $(CR)/8_route_$(IR_CORNER).spef
+IR_TOP_SPEF ?= $(CR)/final/correlator_$(IR_CORNER).spef
 IR_PARTITION_SPEF ?= $(PF)/8_route_$(IR_CORNER).spef
 PARTITION_LIB ?= $(PARTITION_VIEWS)/pattern_finder_$(IR_CORNER).lib
 
@@ -97,4 +99,4 @@ routed-check-negative:
 	if CHECK_STAGE=routed TOP_ODB=$(CHECKS)/routed_negative/crowded.odb PARTITION_ODB=$(PARTITION_FINAL_ODB) \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/routed_negative/check.log 2>&1; then \
 		echo "the routed check passed a crowded channel"; exit 1; fi
-	grep 'FAIL  channel partitions 1-2' $(CHECKS)/routed_negative/check.log
+	grep 'FAIL  channel partitions 0-1' $(CHECKS)/routed_negative/check.log

@@ -10,7 +10,7 @@ HANDOFF_GDS := $(foreach gds,$(CR)/9_final.gds $(PF)/9_final.gds,$(shell test $(
 
 .PHONY: handoff handoff-negative
 handoff: correlator-views-final pattern_finder-views-final $(CR)/9_final.v $(PF)/9_final.v $(HANDOFF_GDS)
-	python3 scripts/handoff.py --build build --out $(HANDOFF) --record runs/partition_budgets.rst
+	python3 scripts/handoff.py --build build --out $(HANDOFF) --record runs/partition_budgets_second.rst
 
 # A copy of the views with the top's ff Liberty and the partition's tt SPEF taken from ss must be refused,
 # and so must one without the top's netlist. The copy is made of links in the temporary folder.

@@ -230,7 +230,7 @@ if {$stage eq "routed"} {
             set capacity [expr {$tracks / 2}]
             list [expr {$tracks > 0 && $nets <= $capacity}] [format "%.2f um, %d signal nets across (%s), at most %d: half of %d met2 and met4 tracks" \
                 [um $top [expr {$high - $low}]] $nets [join $by_layer ", "] $capacity $tracks]
-        } channel_signals
+        } "channel_signals_[string map {{ } _} $name]"
     }
 }
 

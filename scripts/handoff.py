@@ -108,7 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/handoff")
-    parser.add_argument("--record", default="runs/partition_budgets.rst")
+    parser.add_argument("--record", default="runs/partition_budgets_second.rst")
     options = parser.parse_args()
 
     # files and their checks
