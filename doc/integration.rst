@@ -565,53 +565,43 @@ below with its figure and run.
      - figure
      - run
    * - top antenna
-     - 571 nets over the antenna ratio, worst ``net5461`` on met3 at
-       ``u_slice1/hit_beat[132]`` (1,846 against 400), since the routed top
-       has had no antenna repair
-     - Top-level first route, 66f3c20
+     - 6 nets over the antenna ratio (worst ``net5577`` on met3 at
+       ``u_slice3/hit_beat[16]``, 3,470 against 2,956), after the diode rounds
+       on the global routes and the routed wires
+     - closure run 1 (396fd20), run record Top-level repair on global routes
    * - top slack
-     - ``func`` setup -1.136 ns at ss (``readout_ready`` into the read
-       sequencer, 93 endpoints), hold -0.215 ns at tt and -0.193 ns at ss
-       (hit inputs, up to 266 endpoints)
-     - top sign-off, 368bc51
-   * - top clocks
-     - ``clk`` reaches 287 of 804 port registers more than 0.5 ns from the
-       mean (worst ``u_hit_input`` at +0.85 ns), and one clock pin has 153 ps of
-       slew at tt against 150 ps
-     - top sign-off, 368bc51
+     - hold at ff -0.049 ns on 10 endpoints in both modes,
+       ``u_anode_window`` into the hit registers' scan inputs; setup met at
+       every corner
+     - closure run 1 sign-off
    * - top electrical
-     - 364 pins over the 1 ns slew limit and 75 drivers over their
-       capacitance at ss (worst 8.45 ns, 1,051 fF), on nets that global route
-       detoured
-     - top sign-off, 368bc51
+     - 17 pins over the 1 ns slew limit at ss (worst 1.117 ns), on nets that
+       the diodes loaded after the last repair; no capacitance misses
+     - closure run 1 sign-off
+   * - flat timing
+     - hold at ff -0.051 ns on the same 10 paths inside the top; setup met in
+       both modes, and every partition port meets setup and hold
+     - closure run 1, run record Partition budgets, second record
    * - top utilization
-     - 19.1% of the area outside the macro rows, against 44%
-     - Own checks on the first routed design, 66f3c20
+     - 21.6% of the area outside the macro rows, against 44%
+     - closure run 1, routed check
    * - outline
      - 2,952.7 x 1,283.8 um, 2.30:1 against about 2:1
-     - Top-level first route, 66f3c20
+     - Top-level first route, 66f3c20 (unchanged since)
    * - die area
-     - 3,790,676 um2 against at most 3,251,000 um2
-     - Top-level first route, 66f3c20
+     - 3,790,846 um2 against at most 3,251,000 um2
+     - closure run 1 sign-off
    * - channel signals
-     - 73 signal nets between ``u_slice2`` and ``u_slice3`` against 64
-     - Own checks on the first routed design, 66f3c20
-   * - reset path in ``shift``
-     - ``rst_n`` through the bypassed synchronizer and each slice's reset
-       tree is up to 2.25 ns over its 12.475 ns bound inside every slice,
-       which the partition's view does not show at the top
-     - Own checks on the first routed design, 66f3c20
-   * - four-state run with readout traffic
-     - ``readout_valid`` and ``readout_last`` turn unknown after the first of
-       9 packets in the gate-level four-state run, because the read
-       sequencer's ``fetch_remaining`` counter has no reset. In silicon the
-       counter is loaded before it is used, so this is a simulation
-       pessimism, but an X-propagating chip simulation will show it too.
-     - Correlator plan, Four-state simulation, 0c21e32
+     - 80 signal nets between ``u_slice1`` and ``u_slice2`` and 86 between
+       ``u_slice2`` and ``u_slice3``, against 64
+     - closure run 1, routed check
 
-Until the slack items are closed, the chip must hold ``hit_data`` and
-``hit_first`` for at least 0.215 ns after the mean clock arrival instead of
-0 ns, and must deliver ``readout_ready`` within 4.46 ns instead of 5.6 ns.
+The hold misses are inside the block, on scan-input paths that only shift
+uses, so they ask nothing of the chip's budgets. The shift-mode reset path and
+the four-state run's unknowns of release 1.0 are closed (the partition's
+balanced reset tree; the read sequencer's reset, Correlator design review,
+I7). The stream now leaves through a register slice, so ``readout_ready``
+keeps its full 5.6 ns budget.
 
 Other limits of the views:
 

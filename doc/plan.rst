@@ -758,8 +758,8 @@ the sign-off slack report of release 1.0 as its reason. The second is an
 undriven long wire (a buffer on 0.9 pF), which repair on the global routes
 fixes in the layout. The four-state run with readout traffic gave a third
 reason, and the read sequencer's fetch count gained its reset (Correlator
-design review, I7). Both changes are in one commit after 799edf9, named in the
-run record Top-level repair on global routes.
+design review, I7). Both changes are in commit 5c7d4a9, which is now the
+RTL's frozen state.
 
 The measured areas fix the die as a goal:
 

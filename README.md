@@ -16,28 +16,75 @@ level `correlator`.
 
 ![Routed top level: SRAM row, partition row, strips](doc/layout.png)
 
-The picture is the routed top level of run 66f3c20 (run record Top-level
-first route, drawn by `make layout-picture` with `scripts/layout_picture.tcl`
-and `scripts/layout_picture.py`): the four SRAMs in MY/R0 facing pairs across
-the top, the four partitions in one R0 row below them, the soft-blocked
-channels (cream), and the top's own cells coloured by unit: trigger path
-(green) in the south strip, record buffer and readout (blue) in the band,
-control registers (orange) in the north strip, and buffers and the clock tree
-(red).
+The picture is the routed top level of closure run 1 (below; the layout of
+commit 396fd20 with the finish stage of 27811a2), drawn by `make
+layout-picture` with `scripts/layout_picture.tcl` and
+`scripts/layout_picture.py`: the four SRAMs in MY/R0 facing pairs across the
+top, the four partitions in one R0 row below them, the soft-blocked channels
+(cream), and the top's own cells coloured by unit: trigger path (green) in the
+south strip, record buffer and readout (blue) in the band, control registers
+(orange) in the north strip, and buffers, diodes and the clock tree (red).
 
-**Status: not signed off.** Release 1.0 (below) comes from one `make signoff`
-run on a clean checkout of commit cafbb8f. The partition is signed off
-(`SIGNOFF PASS pattern_finder: 29 passed`). The top ends `SIGNOFF OPEN
-correlator (not signed off): 26 passed; open: antenna, slack, clocks,
-electrical, goals`, with DRC, LVS, gate-level simulation, power and IR
-passing. Its routed database has had no repair on its real wires, so it
-misses setup, hold, slew and capacitance where global routing detoured, and
-571 nets are over the antenna ratio. A repair stage on the extracted wires is
-on trial (run record Top-level ECO) and does not feed the final database yet.
-The top's die is larger than its goal because its strips are sized for their
-wiring (run records Top-level data-flow placement and Top-level wiring out of
-the strips). `signoff/pending` lists every open item with its figure. The RTL
-is frozen at commit 799edf9 (Correlator plan, RTL freeze).
+**Status: not signed off.** The partition is signed off on its revised and
+frozen budgets (`SIGNOFF PASS pattern_finder: 29 passed`, commit ea855f7).
+The top's sign-off of closure run 1 ended `SIGNOFF FAIL correlator (not signed off): 25 passed; failed: clocks, record; open: antenna, slack, electrical, goals`. Its two failures were bookkeeping: clocks passed every item and failed only because the pending row `correlator:clocks` was still listed, and the record check compared with the figures recorded at release 1.0. The row is removed and a run with `--record` writes the new figures (see the closing lines of this section). Setup, clocks, DRC, LVS,
+gate-level simulation, power and IR pass; what is open is 6 nets over the
+antenna ratio, 17 pins at ss over the 1 ns slew limit (worst 1.117 ns), hold
+at ff on 10 scan-input endpoints of the hit registers (-0.049 ns), and the die
+area goal. `signoff/pending` lists every open item with its figure. Closure
+run 1 was built and signed off stage by stage in the working build folder,
+not by one `make signoff` from a clean checkout, so it is not a release; the
+last release is 1.0, below.
+
+## Closure run 1 (after release 1.0)
+
+What changed, each at its cause (run records Top-level repair on global routes
+and Partition budgets, second record):
+
+- **RTL (5c7d4a9).** A register slice, `stream_slice`, drives the stream pins
+  from the south strip, so `readout_ready` steers only its registers (release
+  1.0 missed setup there by 1.136 ns); the read sequencer's fetch count has a
+  reset, which the four-state run with readout traffic asked for (Correlator
+  design review, I6 and I7). A packet starts one cycle later; the handshake is
+  unchanged. RTL bench 16 of 16, coverage and mutants pass.
+- **Partition (ea855f7).** The reset that timing-driven placement had buffered
+  as a chain of up to 14 buffers is a balanced tree
+  (`flow/common/fanout_tree.tcl`), and the candidates' output budget went from
+  10.1 to 10.4 ns, the one revision. The set is frozen at ea855f7. Routed:
+  ss setup +0.284 ns, ff hold +0.062 ns, `SIGNOFF PASS`.
+- **Top global route (febc6f1, 396fd20).** The route now ends with no
+  overflow, which is what the resizer's route updates needed: repair and hold
+  repair read the global routes, and three rounds of diodes and jumpers run on
+  them (858, 37 and 2 nets). The stage takes three minutes and ends at
+  functional ss setup +0.101 ns, ff hold +0.047 ns. The route stage adds two
+  rounds of diodes on the routed wires (103, then 20, then 6 nets left).
+- **Clock tree (febc6f1).** Repeaters every 100 um on the tree's branches;
+  the port registers' clock now stays within 0.5 ns of the mean at every
+  corner (0.85 ns at ss before).
+- **Finish (27811a2).** A register net that carried a port's name is renamed,
+  which had shorted it to the port in the written netlist.
+
+| check | release 1.0 (cafbb8f) | closure run 1 |
+|---|---|---|
+| top setup, ss | -1.136 ns (`func`), -0.024 ns (`shift`) | +0.225 ns, worst of both modes and all corners |
+| top hold | -0.135 ff, -0.193 ss, -0.215 tt (ns) | -0.049 ns at ff (10 scan-input endpoints); ss and tt met |
+| top antenna | 571 nets | 6 nets |
+| top slew and capacitance at ss | 364 pins, 75 drivers | 17 pins (worst 1.117 ns), 0 drivers |
+| port registers' clock from the mean, ss | up to 0.85 ns | within 0.5 ns (clocks passes) |
+| flat timing, both levels | `func` ss -1.026 / hold -0.293; `shift` ss -2.473 ns | `func` ss +0.019 / ff hold -0.051; `shift` ss +1.364 / ff hold -0.051 ns |
+| four-state run at the top | fails (`readout_valid` X) | passes |
+| channels 1-2 and 2-3 | 54 and 73 signals (at most 64) | 80 and 86 signals |
+| top sign-off | 26 passed; open antenna, slack, clocks, electrical, goals | 25 passed; failed clocks (stale pending row) and record (release 1.0's figures); open antenna, slack, electrical, goals |
+
+The own checks on this layout: scan-shift, four-state, routed-check and
+ir-drop pass with their negative cases; flat timing reports the 10 hold paths
+at ff as its open row. The routed check's negative case crowded a channel
+that is now itself over its limit, so it had stopped failing; it now crowds
+the nearly empty channel 0-1, and each channel has its own open item.
+Detailed routing of the top took 8,049 s with the two diode rounds (first
+pass to 0 violations in about an hour, slower than release 1.0's 35 minutes).
+
+RECORD_RESULT
 
 ## Release 1.0
 
@@ -71,21 +118,21 @@ None of these changes the layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.222 ns; top -1.136 ns (`func`) and -0.024 ns (`shift`, `rst_n` into the slices' reset trees) | release 1.0 sign-off runs, cafbb8f |
-| hold at ff (and ss, tt) | at least 0 | partition +0.050 ns at ff; top -0.135 ns at ff, -0.193 ns at ss, -0.215 ns at tt | as above |
+| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.225 ns (both modes) | closure run 1 sign-off runs (ea855f7, 396fd20) |
+| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top -0.049 ns at ff on 10 endpoints, met at ss and tt | as above |
 | partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
-| top, routed | DRC, LVS and antenna clean | DRC and LVS clean, 0 routing violations; 571 nets over the antenna ratio | release 1.0 (cafbb8f), runs/correlator_first_route |
-| flat timing, both levels with their parasitics | at least 0 | `func` ss -1.026 / hold -0.293 ns; `shift` ss -2.473 ns (`rst_n` into the slices' reset trees) | release 1.0 (cafbb8f); runs/first_route_checks |
-| static IR drop | 1% partition, 2% top | sign-off at the workload's power: partition 0.005%, top 0.284% (119.8 mW with the macros); own check with vectorless power: partition 0.0125%, top 0.506% | release 1.0 (cafbb8f) |
+| top, routed | DRC, LVS and antenna clean | DRC and LVS clean, 0 routing violations; 6 nets over the antenna ratio | closure run 1 (396fd20), runs/correlator_grt_repair |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss +0.019, `shift` ss +1.364 ns; hold at ff -0.051 ns (10 paths inside the top) | closure run 1; runs/partition_budgets_second |
+| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 1.0: partition 0.005%, top 0.284% at 119.8 mW; closure run 1: 120.6 mW); own check with vectorless power, closure run 1: top 0.509% | release 1.0 (cafbb8f); closure run 1 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
 | partition utilization (routed) | 50% | 49.9% | runs/pattern_finder_first_route |
-| top utilization (routed) | 44% | 19.1% of the area outside the macro rows | release 1.0 (cafbb8f); runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
-| die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 1.0 sign-off runs, cafbb8f |
-| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 25, 54 and 73 signals against 64 | release 1.0 (cafbb8f), routed-check |
+| top utilization (routed) | 44% | 21.6% of the area outside the macro rows | closure run 1, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
+| die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | closure run 1 sign-off runs |
+| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 1, 80 and 86 signals against 64 | closure run 1, routed-check |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | runs/correlator_first_route |
 | partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | runs/patterns_trial, partition sign-off |
-| top's own size | about 15,000 cells | 8,220 synthesized, 12,511 routed | runs/correlator_first_route |
+| top's own size | about 15,000 cells | 8,396 synthesized, 16,577 routed (with about 3,200 antenna diodes) | closure run 1 |
 | placed cells in all | about 83,000 | 81,911 (taps aside) | runs/correlator_first_route |
 | coverage, lines and branches | at least 90% | correlator 99.7% / 99.5%, pattern_finder 100% / 100% | release 1.0 sign-off runs, cafbb8f |
 | mutants caught (all / control) | at least 85% / 70% | correlator 96.7% / 95% at cafbb8f and 96.7% / 100% with the bench of 0c21e32; pattern_finder 96.7% / 100% | release 1.0 sign-off runs; mutants check at 0c21e32 |
@@ -111,8 +158,10 @@ The flow needs the installed tools `yosys`, `openroad`, `sta`, `verilator`,
 `iverilog`, `klayout` and the sign-off command `signoff`, with the sky130A PDK
 under `$PDK_ROOT` (default `/opt/pdk`). Each stage starts from the previous
 stage's saved database under `build/`, and is run again when the content of its
-inputs changes. Detailed routing of the top takes about 35 minutes on eight
-threads, and `make signoff` took 131 minutes from a clean checkout (release 1.0).
+inputs changes. Detailed routing of the top took 35 minutes on eight threads
+at release 1.0, when `make signoff` took 131 minutes from a clean checkout; with
+the antenna diodes of closure run 1 it took 8,049 s, so `make signoff` now
+takes about three hours (not yet timed end to end).
 
     make pattern_finder-finish      # partition: synthesis to GDS
     make pattern_finder-views-final # its abstract, Liberty (one corner a session), SPEF and SDC
@@ -121,7 +170,7 @@ threads, and `make signoff` took 131 minutes from a clean checkout (release 1.0)
     make correlator-check           # floorplan and scan targets of both placed levels
     make signoff                    # all of the above, both sign-off runs and the own checks
     make handoff                    # after make signoff: both levels' hand-off views and a manifest in build/handoff
-    make correlator-eco             # on trial: repair on the routed top's extracted wires (run record Top-level ECO)
+    make correlator-eco             # on trial, not in make signoff: repair on the routed top's extracted wires (run record Top-level ECO)
 
 The hand-off views of each level are the GDS (`build/LEVEL/9_final.gds`), the
 netlist (`9_final.v`), and in `build/LEVEL/final/` the abstract, the Liberty and
@@ -168,7 +217,8 @@ PARTITION_ODB=build/pattern_finder/5_place.odb`). The floorplan check reads
 only the partition's outline, pins and row, which the placed abstract already
 has, so CI does not route the partition. `.ci/run` installs what these need and
 calls `make ci`. The routed levels, their sign-off and the own checks on them
-are left to `make signoff`. From a clean clone at commit 4c93310 with an
-empty `HOME` it took 26 minutes and ended with `ci: 9 passed, 0 failed`. The
-partition's function checks set that time (26 minutes on four jobs, mostly its
-mutants), the top's took 17 and the flow lane 8.
+are left to `make signoff`. From a clean clone at commit ce447d7 (the RTL,
+partition and flow of closure run 1) with an empty `HOME` it took 27 minutes
+and ended with `ci: 9 passed, 0 failed`. The partition's function checks set
+that time (26 minutes on four jobs, mostly its mutants), the top's took 19 and
+the flow lane 9.
