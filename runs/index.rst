@@ -208,3 +208,13 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 177,105
+   * - :doc:`correlator_grt_repair`, closure run 1
+     - correlator
+     - 396fd20 (finish of 27811a2)
+     - GDS and sign-off, not signed off (antenna, slack, electrical, goals open)
+     - +0.225
+     - 0
+     - -0.049 (ff)
+     - 0
+     - 0
+     - 187,803
