@@ -27,7 +27,10 @@ south strip, record buffer and readout (blue) in the band, control registers
 
 **Status: not signed off.** The partition is signed off on its revised and
 frozen budgets (`SIGNOFF PASS pattern_finder: 29 passed`, commit ea855f7).
-The top's sign-off of closure run 1 ended `SIGNOFF FAIL correlator (not signed off): 25 passed; failed: clocks, record; open: antenna, slack, electrical, goals`. Its two failures were bookkeeping: clocks passed every item and failed only because the pending row `correlator:clocks` was still listed, and the record check compared with the figures recorded at release 1.0. The row is removed and a run with `--record` writes the new figures (see the closing lines of this section). Setup, clocks, DRC, LVS,
+The top's sign-off of closure run 1 ends `SIGNOFF OPEN correlator (not signed
+off): 26 passed; open: antenna, slack, electrical, goals` (the run with
+`--record`; a first run on the same databases failed only on the stale
+`correlator:clocks` row and on release 1.0's recorded figures). Setup, clocks, DRC, LVS,
 gate-level simulation, power and IR pass; what is open is 6 nets over the
 antenna ratio, 17 pins at ss over the 1 ns slew limit (worst 1.117 ns), hold
 at ff on 10 scan-input endpoints of the hit registers (-0.049 ns), and the die
@@ -74,7 +77,7 @@ and Partition budgets, second record):
 | flat timing, both levels | `func` ss -1.026 / hold -0.293; `shift` ss -2.473 ns | `func` ss +0.019 / ff hold -0.051; `shift` ss +1.364 / ff hold -0.051 ns |
 | four-state run at the top | fails (`readout_valid` X) | passes |
 | channels 1-2 and 2-3 | 54 and 73 signals (at most 64) | 80 and 86 signals |
-| top sign-off | 26 passed; open antenna, slack, clocks, electrical, goals | 25 passed; failed clocks (stale pending row) and record (release 1.0's figures); open antenna, slack, electrical, goals |
+| top sign-off | 26 passed; open antenna, slack, clocks, electrical, goals | 26 passed; open antenna, slack, electrical, goals |
 
 The own checks on this layout: scan-shift, four-state, routed-check and
 ir-drop pass with their negative cases; flat timing reports the 10 hold paths
@@ -84,7 +87,12 @@ the nearly empty channel 0-1, and each channel has its own open item.
 Detailed routing of the top took 8,049 s with the two diode rounds (first
 pass to 0 violations in about an hour, slower than release 1.0's 35 minutes).
 
-RECORD_RESULT
+The sign-off run with `--record` on the same databases (after the stale
+`correlator:clocks` row was removed) ended `SIGNOFF OPEN correlator (not signed
+off): 26 passed; open: antenna, slack, electrical, goals` and wrote its figures
+to `runs/signoff.csv`: setup +0.225 ns (`func`) and +1.782 ns (`shift`) at ss,
+hold +0.220 ns at ss, +0.022 ns at tt and -0.049 ns at ff, IR drop 0.285% at
+120.6 mW, coverage 99.7% / 99.6%, mutants 96.7% / 100%.
 
 ## Release 1.0
 
@@ -134,8 +142,8 @@ None of these changes the layout.
 | partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | runs/patterns_trial, partition sign-off |
 | top's own size | about 15,000 cells | 8,396 synthesized, 16,577 routed (with about 3,200 antenna diodes) | closure run 1 |
 | placed cells in all | about 83,000 | 81,911 (taps aside) | runs/correlator_first_route |
-| coverage, lines and branches | at least 90% | correlator 99.7% / 99.5%, pattern_finder 100% / 100% | release 1.0 sign-off runs, cafbb8f |
-| mutants caught (all / control) | at least 85% / 70% | correlator 96.7% / 95% at cafbb8f and 96.7% / 100% with the bench of 0c21e32; pattern_finder 96.7% / 100% | release 1.0 sign-off runs; mutants check at 0c21e32 |
+| coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100% | closure run 1 sign-off runs |
+| mutants caught (all / control) | at least 85% / 70% | correlator 96.7% / 100%; pattern_finder 96.7% / 100% | closure run 1 sign-off runs (RTL of 5c7d4a9) |
 | scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (at most 371) and 1 on axi_clk (70); all 24 flush in simulation | runs/first_route_checks |
 
 ## Layout of the repository
