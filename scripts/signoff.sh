@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Both levels to GDS and their views, then the sign-off runs and the project's own checks
+# Both levels to GDS and their views, then the sign-off runs and the project's own checks.
+# Work that reads only finished results runs beside the build that comes after it: the partition's
+# sign-off beside the top's build, and the own checks beside the top's sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,40 +11,77 @@ passed=0
 failed=0
 failures=""
 
-step() {
+# run NAME COMMAND...: a step's output goes to its log, and its exit status and time to NAME.rc
+run() {
     local name=$1
     shift
     local start=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
+    "$@" > "$out/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$out/$name.rc"
+}
+
+# judge NAME: counts a finished step, and prints the end of its log if it failed
+judge() {
+    local name=$1 status seconds
+    if ! read -r status seconds < "$out/$name.rc"; then
+        status=1
+        seconds=0
+    fi
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($seconds s)"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
+        echo "FAIL  $name ($seconds s), last lines of $out/$name.log:"
         tail -n 25 "$out/$name.log" | sed 's/^/      /'
     fi
 }
 
-# builds; nothing after them can run without their results
-step partition_build make pattern_finder-finish pattern_finder-views-final
-step top_build make correlator-finish correlator-views-final
+rm -f "$out"/*.rc
+
+# The partition first: the top reads its views.
+run partition_build make pattern_finder-finish pattern_finder-views-final
+judge partition_build
 if [ "$failed" -gt 0 ]; then
     echo "signoff: $passed passed, $failed failed (a build failed, so no check ran)"
     exit 1
 fi
 
-# Sign-off, partition first, since the top's levels check reads the partition's run.
-# An open item leaves the verdict OPEN, which exits 0; the verdict line is printed either way.
-step pattern_finder_signoff signoff run signoff/pattern_finder.toml -j 8
+# The partition's sign-off beside the top's build. Sign-off builds nothing, and the top's build
+# writes nothing that the partition's run reads.
+run pattern_finder_signoff signoff run signoff/pattern_finder.toml -j 6 &
+partition_signoff=$!
+run top_build make correlator-finish correlator-views-final
+wait "$partition_signoff"
+judge pattern_finder_signoff
 grep -h "^SIGNOFF" "$out/pattern_finder_signoff.log"
-step correlator_signoff signoff run signoff/correlator.toml -j 8
-grep -h "^SIGNOFF" "$out/correlator_signoff.log"
+judge top_build
+if [ ! -f "$out/top_build.rc" ] || [ "$(cut -d' ' -f1 "$out/top_build.rc")" -ne 0 ]; then
+    echo "signoff: $passed passed, $failed failed (the top's build failed, so its checks did not run)"
+    exit 1
+fi
 
-# own checks on the routed levels, each with the case it must reject
+# The top's sign-off, after the partition's, since its levels check reads the partition's run.
+# An open item leaves the verdict OPEN, which exits 0; the verdict line is printed either way.
+# Beside it, the own checks on the routed levels, each with the case that it must reject, one
+# after another.
+own_checks() {
+    local check
+    for check in scan-shift four-state flat-timing ir-drop routed-check; do
+        run "$check" make "$check"
+        run "$check-negative" make "$check-negative"
+    done
+}
+own_checks &
+checks=$!
+run correlator_signoff signoff run signoff/correlator.toml -j 8
+wait "$checks"
+judge correlator_signoff
+grep -h "^SIGNOFF" "$out/correlator_signoff.log"
 for check in scan-shift four-state flat-timing ir-drop routed-check; do
-    step "$check" make "$check"
-    step "$check-negative" make "$check-negative"
+    judge "$check"
+    judge "$check-negative"
 done
 
 echo

@@ -73,7 +73,11 @@ proc mean_latency {clock corner} {
     return [expr {1e9 * $total / $count}]
 }
 
-# ECO rounds on the routed database (eco.tcl): the hold margin is small, so that a round touches only
-# the paths near the limit and the incremental route stays short.
-set eco_hold_margin 0.03
+# ECO rounds on the routed database (eco.tcl): the hold margin covers the difference between the
+# flow's view and sign-off's. Input delays are taken at the mean clock arrival, which the flow works
+# out with both corners loaded and sign-off with one: on closure run 2's routed top, readout_ready
+# into the stream slice had +0.019 ns at ff in the flow and -0.006 ns at sign-off, 25 ps apart, and
+# 50 endpoints were below 0.06 ns at sign-off. The margin stays small enough that a round touches
+# only those paths and its incremental route stays short.
+set eco_hold_margin 0.06
 set eco_split_cell sky130_fd_sc_hd__buf_8

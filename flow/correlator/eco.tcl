@@ -131,7 +131,7 @@ report_functional ${eco_out}_before
 lassign [eco_misses ${eco_out}_before] antenna_nets slew_pins cap_pins hold_wns
 # Hold is repaired below its margin, not only below zero: closure run 2 ended its rounds at +0.019 ns
 # at ff in the flow's view, and the sign-off run, with its own extraction and one corner a session,
-# found -0.006 ns on readout_ready into the stream slice.
+# found -0.006 ns on readout_ready into the stream slice (the margin's size: backend.tcl).
 set repair [expr {$antenna_nets > 0 || $slew_pins > 0 || $cap_pins > 0 || $hold_wns < $eco_hold_margin}]
 if {$repair} {
     set before [cell_table]
