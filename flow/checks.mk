@@ -24,7 +24,7 @@ PARTITION_LIB ?= $(PARTITION_VIEWS)/pattern_finder_$(IR_CORNER).lib
 
 # The databases are read, never made, from here: the flow's own rules build them, so these
 # targets run every time and each script fails on a file that it cannot read.
-.PHONY: flat-timing flat-timing-negative ir-drop ir-drop-negative routed-check routed-check-negative
+.PHONY: flat-timing flat-timing-negative ir-drop ir-drop-negative routed-check routed-check-negative channel-report
 
 # flat timing, both modes at both corners, one session at a time on two threads
 flat-timing: $(SRAM_LIB)
@@ -90,6 +90,12 @@ routed-check:
 	mkdir -p $(CHECKS)
 	CHECK_STAGE=routed TOP_ODB=$(TOP_FINAL_ODB) PARTITION_ODB=$(PARTITION_FINAL_ODB) \
 		$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/routed_check.log
+
+# Which nets cross each partition channel and which unit drives them: a report for the run records,
+# not a check (scripts/channel_nets.tcl)
+channel-report:
+	mkdir -p $(CHECKS)
+	TOP_ODB=$(TOP_FINAL_ODB) REPORT=$(CHECKS)/channel_nets.txt $(OPENROAD) scripts/channel_nets.tcl
 
 # A copy of the routed top with more signal wires through one partition channel than it may hold
 routed-check-negative:

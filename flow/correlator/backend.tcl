@@ -81,3 +81,5 @@ proc mean_latency {clock corner} {
 # only those paths and its incremental route stays short.
 set eco_hold_margin 0.06
 set eco_split_cell sky130_fd_sc_hd__buf_8
+# loads this near a split net's driver stay on the driver (eco.tcl, split_net), um
+set split_near 100

@@ -74,26 +74,45 @@ proc slow_nets {} {
     return [dict values $nets]
 }
 
-# A repeater halfway along such a net's route: of the net's route guides clear of the macros, the one
-# whose centre is about as far from the driver as from the loads' centre. Each half then has half
-# the wire's resistance and capacitance.
+# A repeater halfway along such a net's route to its far loads: of the net's route guides clear of
+# the macros, the one whose centre is about as far from the driver as from the far loads' centre.
+# Each half then has half the wire's resistance and capacitance. Loads within split_near of the
+# driver stay on the driver: on run 3a's routed top (run record Top-level ECO) a net had four loads
+# beside its driver in the band and one across the SRAM row, whose route went round through an SRAM
+# channel 600 um away. A repeater for all five put the band's loads at the far end of that detour,
+# each round split the far half again, and after four rounds they had 3.35 ns of slew.
+# The new cells' and nets' names start with a letter, as a Verilog identifier must: the written
+# netlist does not escape a top-level name such as 8_eco1_split_1.
 proc split_net {net cell index} {
-    global macro_boxes
+    global macro_boxes split_near
     set driver {}
-    set loads {}
+    set near {}
+    set far {}
     foreach term [$net getITerms] {
+        set box [$term getBBox]
+        if {[$term isOutputSignal]} { set driver [list [$box xCenter] [$box yCenter]] }
+    }
+    if {$driver eq {}} { return 0 }
+    lassign $driver driver_x driver_y
+    set limit [ord::microns_to_dbu $split_near]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
         set box [$term getBBox]
         set x [$box xCenter]
         set y [$box yCenter]
-        if {[$term isOutputSignal]} { set driver [list $x $y] } else { lappend loads [list $x $y] }
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} { lappend near $term } else { lappend far [list $term $x $y] }
     }
-    if {$driver eq {} || $loads eq {}} { return 0 }
+    # With every load near the driver, the net is split for all of them.
+    if {$far eq {}} {
+        set far [lmap term $near {set box [$term getBBox]; list $term [$box xCenter] [$box yCenter]}]
+        set near {}
+    }
+    if {$far eq {}} { return 0 }
     set load_x 0
     set load_y 0
-    foreach load $loads { set load_x [expr {$load_x + [lindex $load 0]}]; set load_y [expr {$load_y + [lindex $load 1]}] }
-    set load_x [expr {$load_x / [llength $loads]}]
-    set load_y [expr {$load_y / [llength $loads]}]
-    lassign $driver driver_x driver_y
+    foreach load $far { set load_x [expr {$load_x + [lindex $load 1]}]; set load_y [expr {$load_y + [lindex $load 2]}] }
+    set load_x [expr {$load_x / [llength $far]}]
+    set load_y [expr {$load_y / [llength $far]}]
     set best {}
     set best_score {}
     foreach guide [$net getGuides] {
@@ -117,9 +136,16 @@ proc split_net {net cell index} {
     if {$best eq {}} { return 0 }
     lassign $best x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts "split [$net getName] at $location"
-    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
-        -buffer_name ${::eco_out}_split_$index -net_name ${::eco_out}_split_net_$index
+    set pins {}
+    foreach load $far {
+        set term [lindex $load 0]
+        set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        if {$pin eq ""} { error "split_net: no timing pin for [[$term getInst] getName]/[[$term getMTerm] getName]" }
+        lappend pins $pin
+    }
+    puts "split [$net getName] at $location: [llength $far] far loads, [llength $near] left on the driver"
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name split_${::eco_out}_$index -net_name split_net_${::eco_out}_$index
     return 1
 }
 

@@ -285,9 +285,12 @@ checkout, moved on to 6f091af after the release run, it rebuilt nothing and
 collected 23 files, and it warned that the shift SDC is no longer the one that
 the sign-off run read (the change of c91c6c3, since withdrawn).
 
-`make signoff` runs `scripts/signoff.sh`: both levels to GDS, `signoff run`
-on the partition and then on the top (the top's `levels` check reads the
-partition's run), and the project's own checks with their negative cases:
+`make signoff` runs `scripts/signoff.sh`: the partition to GDS and its views,
+then the top's build with `signoff run` on the partition beside it, then
+`signoff run` on the top (its `levels` check reads the partition's run) with
+the project's own checks beside it, one after another, each with its negative
+case. Each step's log and exit status are in `build/signoff_steps/`. The own
+checks are:
 `scan-shift` (every chain of both levels flushed in simulation),
 `four-state` (no control output unknown after reset, with readout traffic),
 `flat-timing` (both
