@@ -65,7 +65,8 @@ proc slow_nets {} {
     set nets [dict create]
     foreach line [split $text "\n"] {
         if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet $name]
+        # a bus pin's index is not a glob pattern: dout0[28] of an SRAM had been skipped
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {$pin eq ""} continue
         set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
