@@ -308,3 +308,66 @@ repair at ff hold +0.019 ns. The sign-off run: clocks pass (0.462 ns at ss),
 antenna and electrical pass, hold -0.006 ns at ff on ``readout_ready`` into
 the stream slice. The rounds had started only on a negative hold slack; from
 05952d3 they also start below their 0.03 ns margin.
+
+Run 3a (17cbccd, ``make signoff`` from a clean checkout)
+----------------------------------------------------------
+
+The ECO rounds' hold margin went from 0.03 to 0.06 ns (closure run 2's
+sign-off had found readout_ready 25 ps below the flow's view). ``make
+signoff`` from a clean clone of 17cbccd, whose script now runs the
+partition's sign-off beside the top's build. The partition and the top up to
+placement were release 2.0's again, checksum for checksum; the clock tree was
+not (run record Top-level flow repeatability).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - partition build and sign-off
+     - 1,157 s; ``SIGNOFF PASS pattern_finder: 29 passed``, 1,351 s
+   * - detailed route
+     - 2,498 s, 0 violations; 82 antenna nets, 16 slew pins, ff hold
+       -0.060 ns, func ss setup +0.112 ns
+   * - ECO round 1
+     - 230 diodes, 8 nets split, 98 hold buffers; 25 antenna nets, 5 slew
+       pins and 1 capacitance pin, ff hold +0.050 ns
+   * - ECO round 2
+     - 67 diodes, 1 net split, 4 hold buffers; 2 antenna nets, 1 slew and 1
+       capacitance pin, ff hold +0.062 ns
+   * - ECO round 3
+     - 4 diodes, the same net split again; 2 antenna nets, 6 slew pins and 1
+       capacitance pin
+   * - ECO round 4
+     - 13 diodes, the same net split a third time, 2 hold buffers; 2 antenna
+       nets, 17 slew pins and 1 capacitance pin, ff hold +0.065 ns
+   * - top sign-off
+     - ``SIGNOFF FAIL correlator (not signed off): 20 passed; failed:
+       gatesim, equiv, rtl, structure, crossings, antenna, power, ir,
+       electrical, record; open: goals``
+
+Three faults of the ECO stage, none seen on the earlier layouts:
+
+* **Names.** The split repeaters of top-level nets were named
+  ``8_eco1_split_N``. The netlist writer does not escape a top-level name,
+  and a Verilog identifier cannot start with a digit, so ``9_final.v`` did
+  not parse: gatesim, equiv, rtl, structure, crossings, power and ir failed
+  on it at sign-off, and scan-shift, four-state and flat-timing among the own
+  checks. Release 2.0's splits were inside a unit, whose escaped names parse.
+* **Split of a net with near and far loads.** ``net6326`` had four loads
+  beside its driver in the band and one across the SRAM row, and its route
+  went round through the SRAM channel 600 um to the east. The repeater went
+  halfway along that route for all five loads, so the four band loads came
+  to the far end of the detour; each later round split the far half again
+  and put diodes on it, and after round 4 those loads had 3.35 ns of slew.
+* **Bus pins.** ``dout0[28]`` of SRAM 2 drove 28.8 fF against its 27.6 fF
+  limit from round 1 on, but the round looked the pin up with its index read
+  as a glob pattern and skipped it.
+
+The two antenna nets left (``window[7]`` on met3, a record bit on met1) came
+from the rounds' own new wires. Hold passed at sign-off, +0.061 ns at ff, and
+setup +0.118 ns; clocks passed. ``excepted_endpoints`` was 1,278.
+
+Fixed in e11a6f1 and 9ec5e25: split cells and nets are named
+``split_<round>_N``; only loads more than 100 um from the driver go behind
+the repeater, placed halfway to their centre; a pin with a bus index is found.

@@ -23,10 +23,10 @@ for the partition, eight for the top):
      - runs compared
      - result
    * - partition, floorplan to global route
-     - release 2.0 (6ae6618) and run A (17cbccd, ``make signoff``)
+     - release 2.0 (6ae6618) and run 3a (17cbccd, ``make signoff``)
      - identical
    * - top floorplan, power grid, placement
-     - release 2.0 and run A
+     - release 2.0 and run 3a
      - identical
    * - top global route (``7_grt``)
      - release 2.0's, and again from its clock tree database
@@ -34,23 +34,27 @@ for the partition, eight for the top):
    * - top detailed route (``8_route``)
      - release 2.0's, and again from its global route database
      - identical
-   * - top global route (``7_grt``)
-     - closure run 2's, and again from the same clock tree database
+   * - top global route and detailed route
+     - closure run 2's, and run 3b's from a clock tree database equal to
+       closure run 2's
      - identical
    * - top clock tree (``6_cts``)
-     - four runs from run A's placed database: closure run 2's (70dbb5a,
-       same clock tree scripts), run A's, and two reruns with the scripts of
-       17cbccd (one of them with address randomization off)
-     - two results: three runs alike, run A's apart
+     - five runs from the same placed database: closure run 2's (70dbb5a,
+       the same clock tree scripts), run 3a's, and three more with the
+       scripts of 17cbccd, two of them with address randomization off (run
+       3b continued from one of those)
+     - two results: four runs alike, run 3a's apart
 
 The clock tree stage's two results agree line for line in the stage's log
 until its last ``optimize_mirroring``, which mirrored 5,541 instances in
-three runs and 5,542 in run A, from the same half-perimeter wire length
+four runs and 5,542 in run 3a, from the same half-perimeter wire length
 before it. Everything after that differs, so a clean rebuild gives one of at
 least two layouts.
 
-Until the stage repeats, the record is written from a layout that the clock
-tree's majority result leads to (run B's plan in the runs table), and a clean
-``make signoff`` that takes the other result fails the record check on
-``excepted_endpoints`` alone. Not yet tried: the stage without its last
+Run 3a ran the stage inside ``make signoff`` beside the partition's sign-off;
+the others ran it alone or beside another stage. Whether load decides it was
+not found. Until the stage repeats, the record is written from the layout that
+the majority result leads to (run 3b), and a clean ``make signoff`` whose
+clock tree takes the other result fails the record check on
+``excepted_endpoints`` at least. Not yet tried: the stage without its last
 mirroring pass, or that pass on one thread, each checked by repeated runs.

@@ -65,10 +65,14 @@ proc slow_nets {} {
     set nets [dict create]
     foreach line [split $text "\n"] {
         if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-        # a bus pin's index is not a glob pattern: dout0[28] of an SRAM had been skipped
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} continue
-        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        # The database net is taken from the pin: a bus net's name is escaped in the database and not
+        # in the timer, and findNet with the timer's name had skipped dout0[28] of an SRAM.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            if {[get_ports -quiet $name] ne ""} continue
+            error "slow_nets: no pin or port $name"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         dict set nets [$net getName] $net
     }
@@ -140,7 +144,7 @@ proc split_net {net cell index} {
     set pins {}
     foreach load $far {
         set term [lindex $load 0]
-        set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set pin [get_pins -quiet [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
         if {$pin eq ""} { error "split_net: no timing pin for [[$term getInst] getName]/[[$term getMTerm] getName]" }
         lappend pins $pin
     }
