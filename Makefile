@@ -10,7 +10,14 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PDK_ROOT ?= /opt/pdk
 YOSYS := yosys
-OPENROAD := openroad -no_init -no_splash -exit
+# OpenROAD runs with address randomization off where the host allows it. The top's clock tree stage
+# gave two results from one placed database, differing from its last mirroring pass on (run record
+# Top-level flow repeatability); both of its runs with fixed addresses gave the majority result.
+FIXED_ADDRESSES := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo setarch $$(uname -m) -R)
+ifeq ($(FIXED_ADDRESSES),)
+$(warning setarch -R is refused on this host: OpenROAD runs with address randomization, and the top's clock tree stage may not repeat)
+endif
+OPENROAD := $(FIXED_ADDRESSES) openroad -no_init -no_splash -exit
 export STAMP_TOOLS := $(shell yosys -V; openroad -version)
 
 # SRAM view without the address and mask slew limit, for the top level

@@ -58,3 +58,9 @@ the majority result leads to (run 3b), and a clean ``make signoff`` whose
 clock tree takes the other result fails the record check on
 ``excepted_endpoints`` at least. Not yet tried: the stage without its last
 mirroring pass, or that pass on one thread, each checked by repeated runs.
+
+From 009c6d4 on, the Makefile runs OpenROAD with address randomization off
+(``setarch -R``) where the host allows it, since both runs of the stage with
+fixed addresses gave the majority result. That is consistent with an
+address-dependent order in the pass, and does not prove it: the release run
+after it shows which result it took.
