@@ -323,9 +323,8 @@ PARTITION_ODB=build/pattern_finder/5_place.odb`). The floorplan check reads
 only the partition's outline, pins and row, which the placed abstract already
 has, so CI does not route the partition. `.ci/run` installs what these need and
 calls `make ci`. The routed levels, their sign-off and the own checks on them
-are left to `make signoff`. From a clean clone at commit b7a6fb4 with an
-empty `HOME` it took 1,122 s (19 minutes) and ended with `ci: 9 passed, 0
-failed`: the top's function checks 1,122 s on eight jobs, the partition's
-1,056 s on six (26 minutes on four at ce447d7) and the flow lane 10 minutes.
-That run shared the machine with an eight-thread detailed route of the top,
-at a lower priority.
+are left to `make signoff`. From a clean clone at commit fb66072 with an
+empty `HOME` it took 1,107 s (18 minutes) and ended with `ci: 9 passed, 0
+failed`: the top's function checks 1,107 s on eight jobs, the partition's
+992 s on six and the flow lane about 10 minutes. That run shared the machine
+with the partition build of release 3.0's `make signoff`.
