@@ -11,7 +11,11 @@ and east edges. Inside, four copies of the hardened partition ``pattern_finder``
 strip, and the four SRAMs sit in a row along the north. What the block does at
 its ports is specified in Correlator interface.
 
-The figures here come from closure run 2 (README): the routed top of commit
+Release 3.0 (README, commit 72fe251) is the last clean-checkout build; its
+top differs from closure run 2's from the clock tree on, and its figures are
+in the README and the run record Top-level ECO. The tables below were not
+measured again on it. The figures here come from closure run 2 (README): the
+routed top of commit
 70dbb5a, built stage by stage from the placed top of release 2.0, its sign-off
 run, whose figures are recorded in runs/signoff.csv, and the own checks on the
 same layout. The partition inside it is release 2.0's, built by ``make

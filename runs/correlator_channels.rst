@@ -60,6 +60,10 @@ What the figures show:
 * The three channels together carry 164 nets against 192 (three times 64), so
   the budget holds in sum but not per channel.
 
+Release 3.0 (72fe251), whose top differs from closure run 2's from the clock
+tree on, has 2, 79 and 85 nets across the three channels (routed check); the
+report was not run on it.
+
 What would close it, not yet built: steer about 40 of the record's nets
 through the west channel, for example with a register stage or fixed
 repeaters for part of the record placed in that channel, so that each channel

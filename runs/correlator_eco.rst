@@ -371,3 +371,43 @@ setup +0.118 ns; clocks passed. ``excepted_endpoints`` was 1,278.
 Fixed in e11a6f1 and 9ec5e25: split cells and nets are named
 ``split_<round>_N``; only loads more than 100 um from the driver go behind
 the repeater, placed halfway to their centre; a pin with a bus index is found.
+
+Release 3.0 (72fe251, ``make signoff`` from a clean checkout)
+--------------------------------------------------------------
+
+The flow of run 3a with the three ECO fixes, OpenROAD under ``setarch -R``,
+and the record from run 3b. The clock tree stage took run 3a's result again
+(5,542 cells mirrored), and global and detailed route equal run 3a's checksum
+for checksum, so the rounds started from run 3a's routed top. The same rounds
+had first been run on run 3a's routed database in a scratch build, and gave
+the figures below round for round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - detailed route
+     - run 3a's: 82 antenna nets, 16 slew pins, ff hold -0.060 ns
+   * - ECO round 1
+     - 230 diodes, 8 nets split (``net6326`` for its one far load, 4 loads
+       left on the driver), 98 hold buffers; 22 antenna nets, 1 capacitance
+       pin (SRAM 2's ``dout0[28]``), ff hold +0.045 ns
+   * - ECO round 2
+     - 67 diodes, that SRAM net split, 4 hold buffers; 2 antenna nets, no
+       slew or capacitance pin, ff hold +0.065 ns, func ss setup +0.113 ns
+   * - ECO rounds 3 and 4
+     - 5 and 4 diodes; the same 2 antenna nets left
+
+The two nets that no round clears:
+
+* ``net5579`` drives ``hit_beat[138]`` of ``u_slice2`` and ``hit_beat[18]``
+  of ``u_slice3`` (a hit beat that both slices see). The partition's abstract
+  gives its input pins gate area and no diode area. At ``u_slice3``'s pin the
+  net's diodes count (required met3 side-area ratio 4,869); at ``u_slice2``'s
+  pin the checker counts none of them, and the met3 ratio there is 859
+  against 400. A diode inside the partition on every input
+  pin, or a jumper to met4 beside the pin, would end it.
+* ``u_readout_buffer/second_half[42]``: the met1 side-area ratio at a hold
+  buffer's input is 401.7 against 400, beside four diodes on other met1
+  pieces of the net.

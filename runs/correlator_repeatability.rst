@@ -59,8 +59,17 @@ clock tree takes the other result fails the record check on
 ``excepted_endpoints`` at least. Not yet tried: the stage without its last
 mirroring pass, or that pass on one thread, each checked by repeated runs.
 
-From 009c6d4 on, the Makefile runs OpenROAD with address randomization off
+From 72fe251 on, the Makefile runs OpenROAD with address randomization off
 (``setarch -R``) where the host allows it, since both runs of the stage with
-fixed addresses gave the majority result. That is consistent with an
-address-dependent order in the pass, and does not prove it: the release run
-after it shows which result it took.
+fixed addresses had given the majority result. Release 3.0 (72fe251), a
+clean ``make signoff`` with fixed addresses, took run 3a's result (5,542
+mirrored, the same clock tree database checksum for checksum), and its
+global and detailed route then equal run 3a's. So the two results follow the
+way the stage is started, not only chance: both runs inside ``make signoff``
+took one, all four outside it the other. With fixed addresses a process's
+heap layout still follows its environment (the Tcl interpreter copies every
+environment variable at start), which differs between the two ways; that
+fits the figures and is not proven. The record of run 3b therefore does not
+match a ``make signoff`` layout. Next: record from a ``make signoff`` layout
+and check that a second ``make signoff`` repeats it, or take the last
+mirroring pass out of the stage and check repeated runs.

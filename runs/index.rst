@@ -268,3 +268,48 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 188,217
+   * - run 3a, ``make signoff`` from a clean checkout (:doc:`correlator_eco`)
+     - correlator
+     - 17cbccd
+     - GDS and sign-off, FAIL (split names broke the netlist; antenna,
+       electrical, record)
+     - +0.118
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0
+     - 188,930
+   * - run 3b, from run 3a's placed top, with ``--record``
+     (:doc:`correlator_repeatability`)
+     - correlator
+     - 17cbccd
+     - GDS and sign-off, FAIL only on lvs and levels (the partition's GDS
+       streamed again after its run), power renewed after; the record's
+       layout
+     - +0.214
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0
+     - 188,687
+   * - :doc:`correlator_channels`, closure run 2's routed top
+     - correlator
+     - 70dbb5a
+     - channel report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - release 3.0, ``make signoff`` from a clean checkout (README,
+       :doc:`correlator_eco`)
+     - correlator
+     - 72fe251
+     - GDS and sign-off, FAIL (antenna, record; goals open); flat timing -0.093 ns
+     - +0.112
+     - 0
+     - +0.065 (ff)
+     - 0
+     - 0
+     - 

@@ -16,7 +16,7 @@ level `correlator`.
 
 ![Routed top level: SRAM row, partition row, strips](doc/layout.png)
 
-The picture is the routed top level of release 2.0 (below), drawn by `make
+The picture is the routed top level of release 3.0 (below), drawn by `make
 layout-picture` with `scripts/layout_picture.tcl` and
 `scripts/layout_picture.py`: the four SRAMs in MY/R0 facing pairs across the
 top, the four partitions in one R0 row below them, the soft-blocked channels
@@ -25,15 +25,81 @@ south strip, record buffer and readout (blue) in the band, control registers
 (orange) in the north strip, and buffers, diodes and the clock tree (red).
 
 **Status: not signed off.** The partition is signed off (`SIGNOFF PASS
-pattern_finder: 29 passed`, release 2.0). The top's last sign-off run, on
-closure run 2 (below), passed antenna, electrical, clocks, DRC, routing,
-gate-level simulation and the rest, and missed hold at ff by 0.006 ns on one
-endpoint (`readout_ready` into the stream slice); its `lvs` and `levels`
-checks could not use the partition's run, which was made in release 2.0's
-build folder, not in closure run 2's. The die area goal stays open. No
-`make signoff` from a clean checkout has yet ended with `SIGNOFF PASS` at both
-levels: release 2.0's top failed clocks and record. `signoff/pending` lists
-every open item with its figure.
+pattern_finder: 29 passed`, release 3.0). The top is not. Release 3.0, the
+last `make signoff` from a clean checkout (below), built both levels and
+passed setup, hold, clocks, electrical, DRC, LVS, gate-level simulation, power
+and IR at the top, and failed two checks: antenna (2 nets) and record (`excepted_endpoints` 1,278 against 1,294). Flat timing of both levels misses
+setup by 0.093 ns on a partition output, and the die area goal, utilization,
+outline and two partition channels stay open. No `make signoff` from a clean
+checkout has yet ended with `SIGNOFF PASS` at both levels. `signoff/pending`
+lists every open item with its figure.
+
+## Release 3.0
+
+Made by `make signoff` from a clean checkout of commit 72fe251 with an empty
+`build/`, in 9,673 s (161 minutes). What changed since closure run 2, each at its cause
+(run records Top-level ECO and Top-level flow repeatability):
+
+- **Hold margin of the ECO rounds, 0.06 ns (17cbccd).** Input delays count
+  from the registers' mean clock arrival, which the flow works out with both
+  corners loaded and sign-off with one; on closure run 2's layout
+  `readout_ready` had +0.019 ns at ff in the flow and -0.006 ns at sign-off.
+  Run 3a (a clean `make signoff` of 17cbccd) then passed hold at sign-off,
+  +0.061 ns at ff.
+- **Split repeaters (e11a6f1, 9ec5e25, 009c6d4).** Run 3a failed on three
+  faults of the ECO rounds: a top-level split repeater named `8_eco1_split_N`
+  made the written netlist unreadable, since a Verilog name cannot start with
+  a digit; a net with four loads beside its driver and one across the SRAM
+  row was split for all five, so each round split its far half again until
+  the near loads had 3.35 ns of slew; and an SRAM data pin over its
+  capacitance limit was skipped because its bus net's name is escaped in the
+  database. Split cells are now named `split_<round>_N`, only loads more than
+  100 um from the driver go behind the repeater, and the net is taken from
+  the pin.
+- **`make signoff` in less time.** The partition's sign-off runs beside the
+  top's build, and the own checks beside the top's sign-off.
+- **Fixed addresses (72fe251).** The top's clock tree stage gave two results
+  from one placed database (5,541 or 5,542 cells mirrored by its last pass).
+  OpenROAD now runs under `setarch -R`. The runs record was written from the
+  layout of the result that four of four runs outside `make signoff` took
+  (run 3b); release 3.0, like run 3a, took the other one.
+
+| step | result |
+|---|---|
+| partition, synthesis to GDS and views | built, 1,435 s; the same databases as release 2.0's and run 3a's, checksum for checksum |
+| `signoff run signoff/pattern_finder.toml`, beside the top's build | `SIGNOFF PASS pattern_finder: 29 passed`, 1,797 s |
+| top, synthesis to GDS and views | built, 6,458 s (beside the partition's sign-off, and during detailed route a scratch run of the ECO rounds): clock tree as run 3a's, detailed route 82 antenna nets, 16 slew pins, hold -0.060 ns at ff; ECO rounds: 306 diodes, 9 nets split, 102 hold buffers, ending with 2 antenna nets, no slew or capacitance pin, hold +0.065 ns at ff in the flow's view |
+| `signoff run signoff/correlator.toml` | `SIGNOFF FAIL correlator (not signed off): 28 passed; failed: antenna, record; open: goals`, 1,780 s |
+| scan-shift, four-state, ir-drop, routed-check and their negative cases | pass (routed-check with its open rows) |
+| flat-timing | fails: `func` ss setup -0.093 ns; its negative case fails as it should |
+| totals | `signoff: 12 passed, 2 failed` (failed: correlator_signoff, flat-timing) |
+
+The top passed slack (setup +0.112 ns at ss on `candidate1` of `u_slice1`
+into the candidate merge, hold +0.065 ns at ff), clocks (port registers within
+0.411 ns of the mean), electrical (0 pins), DRC, LVS, gate-level simulation,
+power (120.7 mW) and IR (0.285%). It failed:
+
+- **antenna**: 2 nets. `net5579`, a hit beat that `u_slice2` and `u_slice3`
+  both take, has a met3 side-area ratio of 859 against 400 at `u_slice2`'s
+  pin `hit_beat[138]`: the partition's abstract gives its inputs no diode
+  area, and the checker counts none of the net's diodes at that pin. A record
+  bit, `second_half[42]`, has 401.7 against 400 on met1 at a hold buffer's
+  input. Four ECO rounds did not clear them (run record Top-level ECO).
+- **record**: `excepted_endpoints` 1,278 against 1,294 recorded from run 3b.
+  The count takes in the antenna diodes that the resets reach in `shift`,
+  and release 3.0's clock tree took the other of the stage's two results
+  (run record Top-level flow repeatability), so its layout is not run 3b's.
+
+Flat timing of both levels with their extracted parasitics misses setup at ss
+by 0.093 ns in `func`, on `candidate1` of `u_slice1` into the candidate merge
+(`u_slice0`'s by 0.033 ns); hold is met in every session (+0.062 ns at ff) and
+`shift` has +1.207 ns. The partition's Liberty times these ports at 10.4 ns
+of output budget and the top's sign-off passes them, so the miss is the
+budget's against this layout: on closure run 2's layout the same check had
++0.049 ns. IR at the top 0.489% / 0.509% (vectorless, ss), partition
+0.009% / 0.010%; routed check: utilization 21.7%, channels 1-2 and 2-3 at 79
+and 85 signal nets against 64, outline 2.30:1.
+
 
 ## Release 2.0
 
@@ -167,7 +233,7 @@ and Partition budgets, second record):
 | top antenna | 571 nets | 6 nets |
 | top slew and capacitance at ss | 364 pins, 75 drivers | 17 pins (worst 1.117 ns), 0 drivers |
 | port registers' clock from the mean, ss | up to 0.85 ns | within 0.5 ns (clocks passes) |
-| flat timing, both levels | `func` ss -1.026 / hold -0.293; `shift` ss -2.473 ns | `func` ss +0.019 / ff hold -0.051; `shift` ss +1.364 / ff hold -0.051 ns |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss -0.093 ns (a partition output), `shift` ss +1.207 ns; hold at ff +0.062 ns | release 3.0 |
 | four-state run at the top | fails (`readout_valid` X) | passes |
 | channels 1-2 and 2-3 | 54 and 73 signals (at most 64) | 80 and 86 signals |
 | top sign-off | 26 passed; open antenna, slack, clocks, electrical, goals | 26 passed; open antenna, slack, electrical, goals |
@@ -219,18 +285,18 @@ None of these changes the layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.259 ns (`func`), +1.508 ns (`shift`) | release 2.0 (partition), closure run 2 (top) |
-| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top -0.006 ns at ff on 1 endpoint (+0.022 ns at release 2.0), met at ss and tt | as above |
+| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.112 ns (sign-off, worst of both modes and all corners) | release 3.0 |
+| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.065 ns at ff, met at ss and tt | release 3.0 |
 | partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
-| top, routed | DRC, LVS and antenna clean | DRC, LVS and antenna clean, 0 routing violations (release 2.0); closure run 2 DRC and antenna clean, its LVS lacked the partition's own run | release 2.0, closure run 2; runs/correlator_eco |
-| flat timing, both levels with their parasitics | at least 0 | release 2.0: setup `func` ss +0.034, `shift` ss +0.967 ns, hold at ff +0.031 ns; closure run 2: hold at ff -0.004 ns on 1 path | release 2.0, closure run 2 |
-| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 2.0: partition 0.0048%, top 0.285% at 120.7 mW); own check with vectorless power: top 0.51%, partition 0.010% | release 2.0 |
+| top, routed | DRC, LVS and antenna clean | DRC and LVS clean, 0 routing violations; 2 nets over the antenna ratio | release 3.0; runs/correlator_eco |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss -0.093 ns (a partition output), `shift` ss +1.207 ns; hold at ff +0.062 ns | release 3.0 |
+| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 3.0: top 0.285% at 120.7 mW); own check with vectorless power: top 0.51%, partition 0.010% | release 3.0 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
 | partition utilization (routed) | 50% | 49.9% | runs/pattern_finder_first_route |
-| top utilization (routed) | 44% | 21.6% of the area outside the macro rows | closure run 2, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
+| top utilization (routed) | 44% | 21.7% of the area outside the macro rows | release 3.0, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
 | die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 2.0 |
-| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 3, 79 and 82 signals against 64 | closure run 2, routed-check |
+| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 2, 79 and 85 signals against 64 | release 3.0, routed-check |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | runs/correlator_first_route |
 | partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | runs/patterns_trial, partition sign-off |
 | top's own size | about 15,000 cells | 8,396 synthesized, 16,607 routed (with the antenna diodes) | closure run 2 |
