@@ -73,3 +73,6 @@ fits the figures and is not proven. The record of run 3b therefore does not
 match a ``make signoff`` layout. Next: record from a ``make signoff`` layout
 and check that a second ``make signoff`` repeats it, or take the last
 mirroring pass out of the stage and check repeated runs.
+
+``runs/signoff.csv`` now holds release 3.0's figures (``--record`` on its
+build folder), so the next ``make signoff`` shows whether that run repeats.

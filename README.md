@@ -89,6 +89,9 @@ power (120.7 mW) and IR (0.285%). It failed:
   The count takes in the antenna diodes that the resets reach in `shift`,
   and release 3.0's clock tree took the other of the stage's two results
   (run record Top-level flow repeatability), so its layout is not run 3b's.
+  `runs/signoff.csv` now holds release 3.0's figures, from `signoff run
+  signoff/correlator.toml --record` on the same build folder, beside its
+  sign-off run (the same verdict apart from record).
 
 Flat timing of both levels with their extracted parasitics misses setup at ss
 by 0.093 ns in `func`, on `candidate1` of `u_slice1` into the candidate merge
