@@ -154,6 +154,72 @@ proc split_net {net cell index} {
     return 1
 }
 
+# Gate pins over the antenna ratio in an antenna report, as a list of instance/pin names.
+proc antenna_pins {report} {
+    set pins [dict create]
+    if {![file exists $report]} { return {} }
+    set file [open $report]
+    set pin {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Net: } $line]} { set pin {}; continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} { set pin $name; continue }
+        if {$pin ne {} && [string match {*(VIOLATED)*} $line]} { dict set pins $pin 1 }
+    }
+    close $file
+    return [dict keys $pins]
+}
+
+# The database pin of an instance/pin name from an antenna report.
+proc report_term {name} {
+    global block
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "antenna pin $name: no instance" }
+    set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$term eq "NULL"} { error "antenna pin $name: no such pin" }
+    return $term
+}
+
+# A gate pin over the antenna ratio at the start of this round and of the previous one: the diodes
+# of that round did not clear it, and the router's repair leaves a net that has diodes alone
+# (GRT-0243). On release 3.0's routed top, u_slice2/hit_beat[138] kept a met3 ratio of 859 against
+# 400 through four rounds: the partition's abstract gives its pins no diode area, and the router
+# reached the diodes beside the pin through met4, so they did not count for the met3 wire. Such a pin
+# gets a buffer of its own beside it (outside the partition for a partition pin). The pin's wire is
+# then a few microns long, and the long wire ends at the buffer's input, whose gate area (0.7425 um2
+# for buf_8, against 0.126 um2 at a partition input) divides its ratio by about six.
+proc buffer_antenna_pins {pins cell} {
+    global block
+    set index 0
+    foreach name $pins {
+        set term [report_term $name]
+        set inst [$term getInst]
+        if {[[$inst getMaster] getName] eq $::diode_cell} continue
+        set box [$term getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        if {[[$inst getMaster] isBlock]} {
+            # just outside the edge of the partition that the pin lies on
+            set edge [$inst getBBox]
+            set gap [ord::microns_to_dbu 3]
+            set sides [list \
+                [list [expr {$y - [$edge yMin]}] $x [expr {[$edge yMin] - $gap}]] \
+                [list [expr {[$edge yMax] - $y}] $x [expr {[$edge yMax] + $gap}]] \
+                [list [expr {$x - [$edge xMin]}] [expr {[$edge xMin] - $gap}] $y] \
+                [list [expr {[$edge xMax] - $x}] [expr {[$edge xMax] + $gap}] $y]]
+            lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
+        }
+        set pin [get_pins -quiet [string map {\\ {}} $name]]
+        if {$pin eq ""} { error "buffer_antenna_pins: no timing pin for $name" }
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "antenna buffer for $name at $location on [[$term getNet] getName]"
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+            -buffer_name antenna_buf_${::eco_out}_$index -net_name antenna_net_${::eco_out}_$index
+        incr index
+    }
+    return $index
+}
+
 # One round a run: ECO_IN is the routed database that it reads, with its SPEF of each corner, and
 # ECO_OUT the one that it writes. A round with nothing to repair writes its input unchanged.
 set drc_report $build_dir/reports/$eco_out.drc.rpt
@@ -175,6 +241,19 @@ if {$repair} {
         if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
             puts "$eco_out: antenna repair: $message"
         }
+    }
+    # From the second round on, a pin still over the ratio after a round of diodes gets a buffer
+    # (buffer_antenna_pins). The first round is left to diodes alone. A pin first over the ratio
+    # at the start of round N is buffered in round N+1 at the earliest, hence five rounds.
+    set persistent {}
+    if {$eco_in ne "8_route"} {
+        set kept [antenna_pins $build_dir/reports/${eco_in}_before.antenna.rpt]
+        foreach pin [antenna_pins $build_dir/reports/${eco_out}_before.antenna.rpt] {
+            if {$pin in $kept} { lappend persistent $pin }
+        }
+    }
+    if {[llength $persistent]} {
+        puts "$eco_out: [buffer_antenna_pins $persistent $eco_split_cell] pins over the antenna ratio after a round of diodes get a buffer"
     }
 
     # Slew, capacitance and hold on the extracted wires. The resizer estimates the nets that it makes

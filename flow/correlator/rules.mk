@@ -66,7 +66,8 @@ endef
 $(eval $(call eco_round,8_route,8_eco1))
 $(eval $(call eco_round,8_eco1,8_eco2))
 $(eval $(call eco_round,8_eco2,8_eco3))
-$(eval $(call eco_round,8_eco3,8_eco))
+$(eval $(call eco_round,8_eco3,8_eco4))
+$(eval $(call eco_round,8_eco4,8_eco))
 
 $(CR)/9_final.inputs: $(CR)/8_eco.odb FORCE
 	@scripts/stamp.sh $@ $< flow/correlator/finish.tcl $(CR_BACKEND)

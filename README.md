@@ -330,8 +330,9 @@ under `$PDK_ROOT` (default `/opt/pdk`). Each stage starts from the previous
 stage's saved database under `build/`, and is run again when the content of its
 inputs changes. The top's stages after placement are the clock tree
 (`6_cts`), global route with repair and antenna rounds on the global routes
-(`7_grt`), detailed route (`8_route`), four ECO rounds on the routed wires
-(`8_eco1`, `8_eco2`, `8_eco3`, `8_eco`: diodes, slew and capacitance splits,
+(`7_grt`), detailed route (`8_route`), five ECO rounds on the routed wires
+(`8_eco1` to `8_eco4`, `8_eco`: diodes, a buffer beside each pin that a
+round of diodes left over the antenna ratio, slew and capacitance splits,
 hold, each with an incremental route; run record Top-level ECO) and the
 finish (`9_final`, fill and GDS). Detailed routing takes about 45 minutes on
 eight threads, and the ECO rounds about half an hour.
