@@ -411,3 +411,48 @@ The two nets that no round clears:
 * ``u_readout_buffer/second_half[42]``: the met1 side-area ratio at a hold
   buffer's input is 401.7 against 400, beside four diodes on other met1
   pieces of the net.
+
+Antenna buffers (b31cf29, scratch on release 3.0's rounds)
+-----------------------------------------------------------
+
+Why the diodes did not count at ``u_slice2``'s pin, read from the routed wires
+of release 3.0's ``8_eco.odb``: the driver (``place5580``, beside
+``u_slice3``'s pin) reaches ``u_slice2``'s pin 283 um to the west along met3
+in the strip below the partition row, and the four diodes that the rounds put
+beside that pin hang off a met4 jog. For the met3 wire at the pin the checker
+therefore sees gate area only. The router's antenna repair then leaves the net
+alone, since it already has diodes (GRT-0243, in every round).
+
+Change: from the second round on, a pin that is over the ratio at the start of
+a round and was at the start of the round before gets a ``buf_8`` of its own
+beside it (``buffer_antenna_pins`` in ``flow/correlator/eco.tcl``), 3 um
+outside the partition for a partition pin. The pin's net is then a few
+microns long, and the long wire ends at the buffer's input, whose gate area
+(0.7425 um2) is about six times a partition input's (0.126 um2). The first
+round is left to diodes, so a run reaches round 2 on the same database as
+before. A fifth round (``8_eco4``) gives a pin that first goes over the ratio
+in round 3 its buffer.
+
+Trial in a scratch build, rounds 2 to 4 run again from release 3.0's
+``8_eco1.odb`` with the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - result (the flow's own figures)
+   * - 2
+     - buffers for ``u_record_builder/_171_/A0``, ``u_anode_window/_0393_/SCD``
+       and ``u_slice2/hit_beat[138]``; 1 antenna net left
+       (``second_half[42]``, over the ratio for the first time at the end of
+       this round); func ss setup +0.089 ns (+0.119 before), ff hold +0.062 ns
+   * - 3
+     - the same net, still over: not yet two rounds in a row
+   * - 4
+     - a buffer for ``u_readout_buffer/u_sram3/hold9045/A``; 0 antenna nets,
+       0 slew and capacitance pins, func ss setup +0.089 ns, ff hold +0.062 ns
+
+The reset nets' diodes were the same after the trial as in release 3.0 (29
+diodes on three nets, counted from ``rst_n`` and ``axi_rst_n`` through every
+combinational cell), so the recorded ``excepted_endpoints`` should hold if
+the rounds before them repeat.

@@ -112,7 +112,10 @@ report_functional 6_cts_before_repair
 repair_design
 repair_both_modes
 detailed_placement
-optimize_mirroring
+# No mirroring pass here: from one placed database it mirrored 5,541 cells in some runs and 5,542
+# in others, with the stage's log the same line for line up to it and the same wire length before
+# it, so that a clean rebuild gave one of two layouts (run record Top-level flow repeatability).
+# The placement stage's pass stays.
 global_connect
 check_placement -verbose
 
