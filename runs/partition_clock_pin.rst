@@ -1,0 +1,127 @@
+Partition clock pin transition
+==============================
+
+Release 3.0's flat timing missed setup at ss by 0.093 ns on ``candidate1`` of
+``u_slice1`` into the candidate merge, while the top's sign-off, which times
+the partitions by their Liberty views, had +0.112 ns on the same path. This
+record finds the 0.2 ns between the two views and the change that removes it.
+
+Cause
+-----
+
+Read from release 3.0's routed top (72fe251, the final database and its
+SPEF, ``func`` SDC, propagated clocks):
+
+.. list-table:: Transition at each partition's clock pin, ns
+   :header-rows: 1
+
+   * - instance
+     - ss
+     - tt
+     - ff
+     - leaf that drives it
+   * - ``u_slice0``
+     - 0.718
+     - 0.457
+     - 0.329
+     - ``clkbuf_leaf_3_clk`` at x = 884 um, 845 um away
+   * - ``u_slice1``
+     - 0.703
+     - 0.444
+     - 0.320
+     - ``clkbuf_leaf_3_clk``
+   * - ``u_slice2``
+     - 0.273
+     - 0.169
+     - 0.122
+     - ``clkbuf_leaf_2_clk``
+   * - ``u_slice3``
+     - 0.340
+     - 0.216
+     - 0.154
+     - ``clkbuf_leaf_1_clk``
+
+Each clock pin loads its net with 0.114 pF in the partition's view, and one
+leaf buffer drives two of them, the anode window's clock gate and a delay
+buffer, 0.45 pF in all. The partition's views were written from an SDC without
+``set_driving_cell``, so with an ideal edge at the clock pin, and their
+clock-to-output arcs depend on the output load only. On the routed partition
+alone (release 3.0's, its own SPEF, ss), the arrival at ``candidate1[8]``
+against the transition set at the clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transition at ``clk`` (ns)
+     - 0
+     - 0.10
+     - 0.20
+     - 0.40
+     - 0.70
+     - 0.83
+   * - arrival at ``candidate1[8]`` (ns)
+     - 3.348
+     - 3.395
+     - 3.443
+     - 3.531
+     - 3.651
+     - 3.689
+
+At the 0.70 to 0.72 ns that ``u_slice0`` and ``u_slice1`` get, the output
+comes 0.30 ns later than the view says. The view's insertion delays
+(``min_clock_tree_path`` 1.935 ns and ``max_clock_tree_path`` 2.287 ns at ss)
+were short by the same amount, and the top's clock tree balances its own
+registers against them, so in place the partitions' registers were clocked
+about 0.3 ns later than the top's tree assumed. The paths out of a partition
+lost that time and the top's timing did not see it.
+
+Two trials
+----------
+
+Both from release 3.0's placed top in scratch builds; figures are the flow's
+own (functional setup at ss, hold at ff), on placement estimates at the clock
+tree stage and on global routes after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - clock tree stage, before / after repair
+     - global route
+     - detailed route
+   * - release 3.0
+     - none
+     - -0.210 / +0.045, hold -0.221 / +0.049
+     - +0.034, hold +0.043
+     - +0.112, hold -0.060 (before the ECO rounds)
+   * - pin buffers
+     - a ``clkbuf_16`` beside each partition clock pin, on its leaf, after
+       the tree is built
+     - -0.684 / -0.067, hold -0.261 / +0.048
+     - -0.020, hold +0.039
+     - not run
+   * - views at the pin's transition
+     - partition views written for 0.75 ns at ss, 0.5 ns at tt and 0.35 ns
+       at ff; the top rebuilt from its floorplan on them, at six threads
+     - +0.304 / +0.046, hold -0.447 / +0.039
+     - +0.049, hold +0.013
+     - +0.268, hold -0.068 (before the ECO rounds)
+
+The pin buffers give the pins 0.20 ns of transition but add 0.30 ns of buffer
+delay that the tree, already built, does not balance, so the partitions' paths
+out lose it all in the top's own timing. Writing the views for the transition
+that the top delivers keeps the tree as it was built and lets the builder
+balance against the real insertion delay (2.238 / 2.590 ns at ss in the new
+view): before repair the candidate paths have +0.304 ns, and the hold misses
+that move to the paths into the top's registers are repaired by the stage.
+After detailed route the top's own timing, now on views that tell the truth
+at the pins, has +0.268 ns where release 3.0's had +0.112 ns.
+
+The second change is in the flow from 8310a0f
+(``flow/pattern_finder/clock_pin.tcl``, read by the partition's views stage),
+and from da153eb the top's views stage fails where the routed top gives a
+partition clock pin more transition than the views were written for. On
+release 3.0's routed top it passes at all three corners (worst 0.718 ns at
+ss, 0.457 ns at tt, 0.329 ns at ff); with the ss figure set to 0.5 ns it fails
+on ``u_slice0`` and ``u_slice1``.
