@@ -456,3 +456,30 @@ The reset nets' diodes were the same after the trial as in release 3.0 (29
 diodes on three nets, counted from ``rst_n`` and ``axi_rst_n`` through every
 combinational cell), so the recorded ``excepted_endpoints`` should hold if
 the rounds before them repeat.
+
+Release 4.0 (b31cf29, ``make signoff`` from a clean checkout)
+--------------------------------------------------------------
+
+Every stage up to the first ECO round repeated release 3.0 checksum for
+checksum (clock tree, global and detailed route), and the rounds gave what
+the scratch trial above gave: three buffers in round 2, the hold buffer's pin
+buffered in round 4, 0 antenna nets, no slew or capacitance pin, ff hold
++0.062 ns in the flow. Sign-off then failed on routing, LVS and parasitics:
+two of the buffers' output nets, ``antenna_net_8_eco2_110206`` (to
+``u_anode_window/_0393_/SCD``) and ``u_record_builder/antenna_net_8_eco2_010205``
+(to ``u_record_builder/_171_/A0``), had no wires at all. Each joins a buffer
+to a pin 3 um away, in the same routing cell. The buffers had gone in before
+``global_route -start_incremental``, so the incremental route never took up
+those nets, and the detailed router, which routes by guides, left them out
+without a violation. The partition pin's net, which spans two routing cells,
+was routed. The scratch trial had read the flow's own figures only and not
+run sign-off, so it did not see them.
+
+Fix (this commit): the buffers go in after the incremental route has
+started, as the split repeaters always did, and every round now fails if a
+signal net with two pins or more has no wires after its detailed route. On
+release 4.0's databases that test finds 0 such nets after detailed route and
+after round 1, and the 2 above after round 2. Rounds 2 to 5 run again from
+release 4.0's round 1 with the fix: round 2 puts in the same three buffers,
+routes every net (0 nets without wires) and ends with 1 antenna net and ff
+hold +0.065 ns.

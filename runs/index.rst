@@ -313,3 +313,36 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 
+   * - antenna buffers, ECO rounds 2 to 4 again from release 3.0's round 1
+       (:doc:`correlator_eco`)
+     - correlator
+     - b31cf29
+     - ECO rounds, 0 antenna nets
+     - +0.089 (func)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - 
+   * - pin buffers at the partitions' clock pins, from release 3.0's placed
+       top (:doc:`partition_clock_pin`)
+     - correlator
+     - 0742f94 + trial
+     - global route
+     - -0.020 (func)
+     - -0.03
+     - +0.039 (ff)
+     - 0
+     - 
+     - 
+   * - partition views at the clock pin's transition, from release 3.0's
+       floorplan, six threads (:doc:`partition_clock_pin`)
+     - correlator
+     - 8310a0f (views), six threads
+     - GDS; flat timing setup +0.350 ns, hold -0.131 ns (hit inputs)
+     - +0.245 (func)
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - 

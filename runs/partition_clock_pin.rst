@@ -118,6 +118,38 @@ that move to the paths into the top's registers are repaired by the stage.
 After detailed route the top's own timing, now on views that tell the truth
 at the pins, has +0.268 ns where release 3.0's had +0.112 ns.
 
+The scratch top on the new views was then taken through detailed route, the
+ECO rounds, the finish and flat timing (still at six threads):
+
+* After the rounds the top's own timing had +0.245 ns of setup and +0.062 ns
+  of hold at ff, 0 antenna nets, and 11 pins over the slew limit, all on one
+  clock net: the builder had put ``clkbuf_4_15_0_clk_regs`` in the north
+  strip above SRAM 2, and its eleven leaf buffers sat in the band below the
+  SRAM row, so that the net went round the SRAM (1.03 to 1.08 ns at ss against
+  1 ns). The ECO rounds leave clock nets to the clock tree stage. From d4e371c
+  the stage moves a tree buffer that stands on the far side of a macro from
+  all of its sinks to their side of it, at the same x; on this placed top it
+  moved three buffers, and the stage ended at +0.122 ns of setup and +0.051
+  ns of hold (the same placed database, eight threads).
+* Flat timing: setup met in every session, ``func`` ss +0.350 ns, and every
+  partition port positive (candidate outputs +0.350 ns at worst, from
+  -0.093 ns in release 3.0). Hold missed at ss and ff by up to 0.131 ns, on
+  the top's own paths from ``hit_data`` into the hit input registers (315
+  endpoints at ff), not on any partition port.
+
+The hold misses come from the reference that the port delays count from.
+The SDC counts them from the mean clock arrival at the registers, and in flat
+timing that mean takes in the partitions' twelve thousand registers as well
+as the top's own: at ff it was 1.862 ns in flat timing and 2.065 ns in the
+top's own timing, where the hit registers are clocked at 2.397 ns. The
+top's rounds had repaired those paths to +0.06 ns against its own mean, which
+is also the reference that the integration notes give the chip. Release 3.0's
+tree balanced the top's registers against the views' shorter insertion delay,
+so the two means were closer there, and flat hold passed. Not yet decided:
+whether the flat check should count the top's ports from the top's own
+registers, as sign-off and the integration notes do, or whether the tree
+should bring the two means together.
+
 The second change is in the flow from 8310a0f
 (``flow/pattern_finder/clock_pin.tcl``, read by the partition's views stage),
 and from da153eb the top's views stage fails where the routed top gives a

@@ -242,9 +242,13 @@ if {$repair} {
             puts "$eco_out: antenna repair: $message"
         }
     }
+    global_route -start_incremental
     # From the second round on, a pin still over the ratio after a round of diodes gets a buffer
     # (buffer_antenna_pins). The first round is left to diodes alone. A pin first over the ratio
-    # at the start of round N is buffered in round N+1 at the earliest, hence five rounds.
+    # at the start of round N is buffered in round N+1 at the earliest, hence five rounds. The
+    # buffers go in after the incremental route has started, as the split repeaters do: put in
+    # before it (b31cf29), the nets between a buffer and a pin in the same routing cell got no
+    # route guide, and release 4.0 left two of them unrouted with no routing violation reported.
     set persistent {}
     if {$eco_in ne "8_route"} {
         set kept [antenna_pins $build_dir/reports/${eco_in}_before.antenna.rpt]
@@ -255,11 +259,9 @@ if {$repair} {
     if {[llength $persistent]} {
         puts "$eco_out: [buffer_antenna_pins $persistent $eco_split_cell] pins over the antenna ratio after a round of diodes get a buffer"
     }
-
     # Slew, capacitance and hold on the extracted wires. The resizer estimates the nets that it makes
     # from placement (EST-0027), and the extracted wires stand for the rest. Setup is met with margin,
     # so hold buffers may not take it below zero.
-    global_route -start_incremental
     set macro_boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -343,14 +345,24 @@ if {$repair} {
     set file [open $drc_report]
     set violations [regexp -all -line {^\s*violation type} [read $file]]
     close $file
+    # The router reports no violation for a net that it never routed, so every signal net with two
+    # pins or more must have wires.
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
 } else {
     set violations 0
+    set unrouted {}
 }
 puts "$eco_out: [expr {$repair ? "repaired" : "nothing to repair"}], $violations routing violations,\
     [expr {[clock seconds] - $start}] s"
 
 set problems [concat [placement_problems $build_dir/reports/$eco_out.check_placement.rpt] [supply_problems]]
 if {$violations} { lappend problems "$violations routing violations (see $drc_report)" }
+if {[llength $unrouted]} { lappend problems "[llength $unrouted] signal nets without wires: [lrange $unrouted 0 9]" }
 if {[llength $problems]} {
     foreach problem [lrange $problems 0 49] { puts "FAIL $problem" }
     write_db $build_dir/${eco_out}_failed.odb
