@@ -475,11 +475,14 @@ without a violation. The partition pin's net, which spans two routing cells,
 was routed. The scratch trial had read the flow's own figures only and not
 run sign-off, so it did not see them.
 
-Fix (this commit): the buffers go in after the incremental route has
+Fix (09c2e97): the buffers go in after the incremental route has
 started, as the split repeaters always did, and every round now fails if a
 signal net with two pins or more has no wires after its detailed route. On
 release 4.0's databases that test finds 0 such nets after detailed route and
 after round 1, and the 2 above after round 2. Rounds 2 to 5 run again from
 release 4.0's round 1 with the fix: round 2 puts in the same three buffers,
 routes every net (0 nets without wires) and ends with 1 antenna net and ff
-hold +0.065 ns.
+hold +0.065 ns; round 4 buffers the hold buffer's pin again; round 5 finds
+nothing to repair. The last database has 0 antenna nets, no slew or
+capacitance pin, ff hold +0.065 ns in the flow and no net without wires.
+Sign-off was not run on it.
