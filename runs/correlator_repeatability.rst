@@ -76,3 +76,15 @@ mirroring pass out of the stage and check repeated runs.
 
 ``runs/signoff.csv`` now holds release 3.0's figures (``--record`` on its
 build folder), so the next ``make signoff`` shows whether that run repeats.
+
+Release 4.0 (b31cf29, a clean ``make signoff``) took the same clock tree
+result as release 3.0 (5,542 mirrored, the same database checksum for
+checksum), and its global route, detailed route and first ECO round equal
+release 3.0's too; its sign-off passed the record check at 1,278. From
+8310a0f the clock tree stage has no mirroring pass at its end. On the placed
+top of the new partition views, the stage run by hand (scratch, d4e371c) and
+the stage inside release 5.0's ``make signoff`` gave the same clock tree and
+global route databases, checksum for checksum (and the same placed database
+before them). Before the change, every run by hand had taken the other result
+from the one that ``make signoff`` took. One pair of runs does not prove that
+the stage always repeats, but the one step that was seen to differ is gone.

@@ -346,3 +346,15 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 
+   * - release 4.0, ``make signoff`` from a clean checkout (README,
+       :doc:`correlator_eco`)
+     - correlator
+     - b31cf29
+     - GDS and sign-off, FAIL (routing, LVS, parasitics: two unrouted buffer
+       nets; antenna on its stale pending row; goals open); record passed
+     - +0.089
+     - 0
+     - +0.062 (ff)
+     - 0
+     - 0
+     - 188,912

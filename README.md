@@ -34,6 +34,37 @@ outline and two partition channels stay open. No `make signoff` from a clean
 checkout has yet ended with `SIGNOFF PASS` at both levels. `signoff/pending`
 lists every open item with its figure.
 
+## Release 4.0
+
+Made by `make signoff` from a clean checkout of commit b31cf29 with an empty
+`build/`, in 8,303 s (138 minutes). One change since release 3.0: from the
+second ECO round on, a pin that a round of diodes left over the antenna ratio
+gets a `buf_8` of its own beside it, and there is a fifth round (run record
+Top-level ECO).
+
+| step | result |
+|---|---|
+| partition, synthesis to GDS and views | built, 1,260 s, the same databases as release 3.0's |
+| `signoff run signoff/pattern_finder.toml` | `SIGNOFF PASS pattern_finder: 29 passed`, 1,491 s |
+| top, synthesis to GDS and views | built, 5,380 s; clock tree, global and detailed route and ECO round 1 equal to release 3.0's, checksum for checksum; rounds 2 to 5: 4 pin buffers, 0 antenna nets, no slew or capacitance pin, ff hold +0.062 ns in the flow |
+| `signoff run signoff/correlator.toml` | `SIGNOFF FAIL correlator (not signed off): 26 passed; failed: routing, antenna, lvs, parasitics; open: goals`, 1,663 s |
+| own checks | scan-shift, four-state, ir-drop, routed-check and their negative cases pass; flat-timing and its negative case fail (below) |
+| totals | `signoff: 11 passed, 3 failed` |
+
+The record check passed this time (`excepted_endpoints` 1,278, as recorded
+from release 3.0), as did slack (setup +0.089 ns at ss, hold +0.062 ns at
+ff), clocks (0.414 ns), electrical, DRC, gate-level simulation, power
+(120.7 mW) and IR (0.285%). Two of the new buffers' output nets had no wires:
+each joins a buffer to a pin 3 um away in the same routing cell, and the
+buffers had gone in before the incremental route started, so the router never
+took those nets up and reported no violation. That failed routing, LVS and
+parasitics, and stopped flat timing, which refuses a driver without
+parasitics. antenna failed only on its pending row, since no net was over the
+ratio; the row is gone. The fix (09c2e97) puts the buffers in after the
+incremental route starts and makes every round fail on a signal net without
+wires; rounds 2 to 5 run again from release 4.0's round 1 with it routed every
+net and ended clean (run record Top-level ECO).
+
 ## Release 3.0
 
 Made by `make signoff` from a clean checkout of commit 72fe251 with an empty
