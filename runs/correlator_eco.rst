@@ -486,3 +486,23 @@ hold +0.065 ns; round 4 buffers the hold buffer's pin again; round 5 finds
 nothing to repair. The last database has 0 antenna nets, no slew or
 capacitance pin, ff hold +0.065 ns in the flow and no net without wires.
 Sign-off was not run on it.
+
+Release 5.0 attempt: a pin without router access (09c2e97)
+-----------------------------------------------------------
+
+On the top built on the new partition views, detailed route left 102 antenna
+nets. Round 1 put in 292 diodes and 70 hold buffers, legalized them with
+every other cell locked (no cell moved more than 20 um), and the incremental
+detailed route then stopped with ``[ERROR DRT-1231] Pin
+u_coincidence/_1585_/RESET_B does not have access point``. The same round run
+again in a scratch build up to the detailed route shows the only new cell
+beside that flop (``sky130_fd_sc_hd__sdfrtp_4``, MX, at x = 1,825.3 to
+1,838.2 um, y = 29.9 to 32.6 um): the diode ``ANTENNA_3121``, in the row
+above at x = 1,835.9 to 1,836.8 um, over the flop's edge. Before the round
+that site was empty. Release 4.0's rounds did not meet this, since their
+diodes landed elsewhere.
+
+Not yet built: the round should keep its diodes off the sites next to a pin
+that has few access points, or, when the router names such a pin, take out
+the new cells beside it and route again. Until then a layout whose diodes
+land like this one stops the flow.

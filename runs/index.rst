@@ -358,3 +358,16 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 188,912
+   * - release 5.0 attempt, ``make signoff`` from a clean checkout of d4e371c,
+       moved to 09c2e97 before the ECO rounds (README,
+       :doc:`partition_clock_pin`, :doc:`correlator_eco`)
+     - correlator
+     - 09c2e97
+     - detailed route, then stopped in ECO round 1 (DRT-1231, a pin without
+       access beside a new diode); partition PASS
+     - +0.141 (func)
+     - 0
+     - -0.065 (ff)
+     - 0
+     - 0
+     - 

@@ -157,3 +157,14 @@ partition clock pin more transition than the views were written for. On
 release 3.0's routed top it passes at all three corners (worst 0.718 ns at
 ss, 0.457 ns at tt, 0.329 ns at ff); with the ss figure set to 0.5 ns it fails
 on ``u_slice0`` and ``u_slice1``.
+
+The release 5.0 attempt (``make signoff`` of d4e371c, moved to 09c2e97 before
+its ECO rounds; README) built the top on these views with the tree buffer
+move: 3 buffers moved, functional setup +0.122 ns and hold +0.051 ns at the
+clock tree stage, +0.029 and +0.053 ns at global route, and after detailed
+route +0.141 ns, hold -0.065 ns before the ECO rounds, with no pin over the
+slew limit. Its partition clock pins had at most 0.660 ns at ss and 0.305 ns
+at ff on the routed wires, inside the views' 0.75 and 0.35 ns. Its first ECO
+round stopped (run record Top-level ECO), so there is no sign-off or flat
+timing of it.
+

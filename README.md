@@ -25,14 +25,61 @@ south strip, record buffer and readout (blue) in the band, control registers
 (orange) in the north strip, and buffers, diodes and the clock tree (red).
 
 **Status: not signed off.** The partition is signed off (`SIGNOFF PASS
-pattern_finder: 29 passed`, release 3.0). The top is not. Release 3.0, the
-last `make signoff` from a clean checkout (below), built both levels and
-passed setup, hold, clocks, electrical, DRC, LVS, gate-level simulation, power
-and IR at the top, and failed two checks: antenna (2 nets) and record (`excepted_endpoints` 1,278 against 1,294). Flat timing of both levels misses
-setup by 0.093 ns on a partition output, and the die area goal, utilization,
-outline and two partition channels stay open. No `make signoff` from a clean
-checkout has yet ended with `SIGNOFF PASS` at both levels. `signoff/pending`
-lists every open item with its figure.
+pattern_finder: 29 passed`, release 4.0 and again in the release 5.0
+attempt). The top is not. Release 4.0, the last `make signoff` from a clean
+checkout that built both levels (below), passed the record, slack, clocks,
+electrical, DRC, gate-level simulation, power and IR checks at the top, and
+failed routing, LVS and parasitics on two nets that its ECO rounds left
+unrouted, and antenna on a pending row that no longer had a net under it.
+Both causes are fixed in the flow (09c2e97). Since then the partition's
+timing views are written for the clock transition that the top delivers at
+their clock pins, the clock tree stage repeats from run to run, and tree
+buffers no longer stand across a macro from their sinks; the release 5.0
+attempt with those changes stopped in its first ECO round on a pin that a
+new diode had left without router access (below). No `make signoff` from a
+clean checkout has yet ended with `SIGNOFF PASS` at both levels, and
+`runs/signoff.csv` holds release 3.0's figures, which the current flow will
+not repeat. `signoff/pending` lists every open item with its figure.
+
+## Release 5.0 attempt
+
+`make signoff` from a clean checkout of d4e371c with an empty `build/`;
+during the top's detailed route its checkout was moved to
+09c2e97 (the ECO fix above and the pending row), before any ECO round ran,
+so each stage ran once on the scripts of 09c2e97. Changes since release 4.0:
+
+- **Partition views at the clock pin's transition (8310a0f).** The views
+  were written with an ideal edge at the clock pin. On release 3.0's routed
+  top one leaf drove the clock pins of `u_slice0` and `u_slice1` with
+  0.72 ns of transition at ss, where the partition's clock-to-output is
+  0.30 ns longer than at an ideal edge; that is the whole gap between flat
+  timing (-0.093 ns) and the top's sign-off (+0.112 ns) on the candidate
+  outputs. The views are now written for 0.75 ns at ss, 0.5 ns at tt and
+  0.35 ns at ff (`flow/pattern_finder/clock_pin.tcl`), and from da153eb the
+  top's views stage fails where the routed top delivers more. A scratch top
+  on these views reached +0.350 ns of flat setup (run record Partition clock
+  pin transition).
+- **Clock tree stage (8310a0f, d4e371c).** The stage's last mirroring pass,
+  the one step whose result had differed between runs, is gone; the stage
+  run by hand and inside this `make signoff` gave the same database,
+  checksum for checksum. A tree buffer that stands on the far side of a
+  macro from all of its sinks moves to their side: on the scratch top one
+  such buffer, in the north strip, fed eleven leaf buffers below SRAM 2 with
+  1.03 to 1.08 ns of slew. Here the routed top had no pin over the slew limit.
+
+| step | result |
+|---|---|
+| partition, synthesis to GDS and views | built, 1,196 s |
+| `signoff run signoff/pattern_finder.toml` | `SIGNOFF PASS pattern_finder: 29 passed`, 1,711 s |
+| top, synthesis to the ECO rounds | clock tree: 3 tree buffers moved, functional setup +0.122 ns, hold +0.051 ns; global route +0.029 / +0.053 ns; detailed route 2,759 s, 0 violations, 102 antenna nets, 0 slew pins, functional setup +0.141 ns, ff hold -0.065 ns; partition clock pins 0.660 ns at ss and 0.305 ns at ff at most |
+| ECO round 1 | stopped: `[ERROR DRT-1231] Pin u_coincidence/_1585_/RESET_B does not have access point`, after 3,466 s of the top's build |
+| totals | `signoff: 2 passed, 1 failed (the top's build failed, so its checks did not run)` |
+
+The round had put one of its 292 diodes, `ANTENNA_3121`, in the row above the
+flop `u_coincidence/_1585_`, over the flop's edge, and the detailed router
+then found no access point on the flop's `RESET_B` pin and stopped. The
+failure depends on where the diodes land, so release 4.0's layout did not
+meet it; the rounds have no handling for it yet (run record Top-level ECO).
 
 ## Release 4.0
 
@@ -319,18 +366,18 @@ None of these changes the layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.112 ns (sign-off, worst of both modes and all corners) | release 3.0 |
-| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.065 ns at ff, met at ss and tt | release 3.0 |
+| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.089 ns (sign-off, worst of both modes and all corners) | release 4.0 |
+| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.062 ns at ff, met at ss and tt | release 4.0 |
 | partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
-| top, routed | DRC, LVS and antenna clean | DRC and LVS clean, 0 routing violations; 2 nets over the antenna ratio | release 3.0; runs/correlator_eco |
-| flat timing, both levels with their parasitics | at least 0 | setup `func` ss -0.093 ns (a partition output), `shift` ss +1.207 ns; hold at ff +0.062 ns | release 3.0 |
-| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 3.0: top 0.285% at 120.7 mW); own check with vectorless power: top 0.51%, partition 0.010% | release 3.0 |
+| top, routed | DRC, LVS and antenna clean | DRC clean, 0 nets over the antenna ratio; 2 nets unrouted, so LVS fails | release 4.0; runs/correlator_eco |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss -0.093 ns (a partition output), `shift` ss +1.207 ns, hold at ff +0.062 ns (release 3.0; release 4.0's stopped on its unrouted nets); on views written for the clock pin's transition setup +0.350 ns, hold -0.131 ns on the hit inputs (scratch top) | release 3.0; runs/partition_clock_pin |
+| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 4.0: top 0.285% at 120.7 mW); own check with vectorless power: top 0.51%, partition 0.010% | release 3.0, 4.0 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
 | partition utilization (routed) | 50% | 49.9% | runs/pattern_finder_first_route |
-| top utilization (routed) | 44% | 21.7% of the area outside the macro rows | release 3.0, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
+| top utilization (routed) | 44% | 21.7% of the area outside the macro rows | release 3.0 and 4.0, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
 | die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 2.0 |
-| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 2, 79 and 85 signals against 64 | release 3.0, routed-check |
+| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 2, 79 and 85 signals against 64 | release 3.0 and 4.0, routed-check |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | runs/correlator_first_route |
 | partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | runs/patterns_trial, partition sign-off |
 | top's own size | about 15,000 cells | 8,396 synthesized, 16,607 routed (with the antenna diodes) | closure run 2 |
