@@ -495,14 +495,15 @@ nets. Round 1 put in 292 diodes and 70 hold buffers, legalized them with
 every other cell locked (no cell moved more than 20 um), and the incremental
 detailed route then stopped with ``[ERROR DRT-1231] Pin
 u_coincidence/_1585_/RESET_B does not have access point``. The same round run
-again in a scratch build up to the detailed route shows the only new cell
-beside that flop (``sky130_fd_sc_hd__sdfrtp_4``, MX, at x = 1,825.3 to
-1,838.2 um, y = 29.9 to 32.6 um): the diode ``ANTENNA_3121``, in the row
-above at x = 1,835.9 to 1,836.8 um, over the flop's edge. Before the round
-that site was empty. Release 4.0's rounds did not meet this, since their
-diodes landed elsewhere.
-
-Not yet built: the round should keep its diodes off the sites next to a pin
-that has few access points, or, when the router names such a pin, take out
-the new cells beside it and route again. Until then a layout whose diodes
-land like this one stops the flow.
+again in a scratch build up to the detailed route (its database saved just
+before) shows one new cell beside that flop (``sky130_fd_sc_hd__sdfrtp_4``,
+MX, at x = 1,825.3 to 1,838.2 um, y = 29.9 to 32.6 um): the diode
+``ANTENNA_3121``, in the row above at x = 1,835.9 to 1,836.8 um, over the
+flop's edge, and ``ANTENNA_3372`` two rows up. The detailed route from that
+saved database stops with the same error. With both diodes taken out it
+stops with the same error again, both after a failed attempt in the same
+session and in a fresh session, so the diodes are not the cause. Release
+4.0's rounds did not meet the error. What the incremental route sees at that
+pin (the wires of the nets that the round kept, or the access points that
+the full route had found) is not yet known, and the rounds have no handling
+for it, so a layout that meets it stops the flow.

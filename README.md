@@ -75,11 +75,12 @@ so each stage ran once on the scripts of 09c2e97. Changes since release 4.0:
 | ECO round 1 | stopped: `[ERROR DRT-1231] Pin u_coincidence/_1585_/RESET_B does not have access point`, after 3,466 s of the top's build |
 | totals | `signoff: 2 passed, 1 failed (the top's build failed, so its checks did not run)` |
 
-The round had put one of its 292 diodes, `ANTENNA_3121`, in the row above the
-flop `u_coincidence/_1585_`, over the flop's edge, and the detailed router
-then found no access point on the flop's `RESET_B` pin and stopped. The
-failure depends on where the diodes land, so release 4.0's layout did not
-meet it; the rounds have no handling for it yet (run record Top-level ECO).
+The round's incremental detailed route found no access point on the flop
+`u_coincidence/_1585_`'s `RESET_B` pin and stopped. A new diode stood in the
+row above that flop, but with it and its neighbour taken out the route from
+the same database stops the same way, so the cause is still open; release
+4.0's rounds did not meet it, and the rounds have no handling for it yet (run
+record Top-level ECO).
 
 ## Release 4.0
 
