@@ -503,7 +503,18 @@ flop's edge, and ``ANTENNA_3372`` two rows up. The detailed route from that
 saved database stops with the same error. With both diodes taken out it
 stops with the same error again, both after a failed attempt in the same
 session and in a fresh session, so the diodes are not the cause. Release
-4.0's rounds did not meet the error. What the incremental route sees at that
-pin (the wires of the nets that the round kept, or the access points that
-the full route had found) is not yet known, and the rounds have no handling
-for it, so a layout that meets it stops the flow.
+4.0's rounds did not meet the error. With the wires of the 43 nets around the
+flop taken out instead (fresh session), the route passed that point, so the
+wires that the round keeps beside a net that it routes again can leave a pin
+without access.
+
+Change: the round's detailed route runs again after such an error, with the
+wires of the nets of every cell within 10 um and two rows of the named pin's
+cell taken out, up to four times (``route_round`` in
+``flow/correlator/eco.tcl``). Round 1 of the release 5.0 attempt, run again
+in a scratch build from its detailed route with the change: 292 diodes, 70
+hold buffers, the same DRT-1231 on ``u_coincidence/_1585_/RESET_B``, the
+wires of 43 nets taken out, routed again to 0 violations (1,709 s for the
+round), every net routed; 9 antenna nets, no slew or capacitance pin,
+functional setup +0.141 ns and ff hold +0.026 ns after it, for the next
+rounds.

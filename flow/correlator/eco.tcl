@@ -220,6 +220,42 @@ proc buffer_antenna_pins {pins cell} {
     return $index
 }
 
+# The round's incremental detailed route, again after ripping up the wires around a pin that it
+# finds no access point on. In the release 5.0 attempt it stopped with DRT-1231 on
+# u_coincidence/_1585_/RESET_B, whose net the round was routing again beside wires that it kept:
+# from the database saved before that route, it stopped the same way with the two new diodes beside
+# the flop taken out, and routed past that point with the wires of the 43 nets around the flop
+# taken out (run record Top-level ECO).
+proc route_round {drc_report} {
+    global block
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} { return $attempt }
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "$message: no instance for $pin" }
+        set box [$inst getBBox]
+        set reach [ord::microns_to_dbu 10]
+        set rows [ord::microns_to_dbu 5.44]
+        set ripped 0
+        foreach other [$block getInsts] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+                [$near yMax] < [$box yMin] - $rows || [$near yMin] > [$box yMax] + $rows} continue
+            foreach term [$other getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr ripped
+                }
+            }
+        }
+        puts "$::eco_out: no access point on $pin; the wires of $ripped nets around it taken out, routing again"
+    }
+    error "$::eco_out: the detailed route found pins without access points four times"
+}
+
 # One round a run: ECO_IN is the routed database that it reads, with its SPEF of each corner, and
 # ECO_OUT the one that it writes. A round with nothing to repair writes its input unchanged.
 set drc_report $build_dir/reports/$eco_out.drc.rpt
@@ -340,7 +376,8 @@ if {$repair} {
         $rewired nets to route again; [llength $far] cells legalized over 20 um from where they were planned or stood: [lrange $far 0 9]"
     global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_out.congestion.rpt
 
-    detailed_route -output_drc $drc_report -verbose 1
+    set attempts [route_round $drc_report]
+    if {$attempts} { puts "$eco_out: routed after $attempts rip-ups around pins without access" }
     global_connect
     set file [open $drc_report]
     set violations [regexp -all -line {^\s*violation type} [read $file]]

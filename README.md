@@ -78,9 +78,12 @@ so each stage ran once on the scripts of 09c2e97. Changes since release 4.0:
 The round's incremental detailed route found no access point on the flop
 `u_coincidence/_1585_`'s `RESET_B` pin and stopped. A new diode stood in the
 row above that flop, but with it and its neighbour taken out the route from
-the same database stops the same way, so the cause is still open; release
-4.0's rounds did not meet it, and the rounds have no handling for it yet (run
-record Top-level ECO).
+the same database stopped the same way; with the wires of the 43 nets around
+the flop taken out it went on. From 2c16dc1's successor the round's detailed
+route runs again after such an error with the wires around the named pin
+taken out; in a scratch build from this attempt's detailed route, round 1
+then routed to 0 violations with every net routed (run record Top-level ECO).
+Rounds 2 to 5, the finish and sign-off of this layout have not been run.
 
 ## Release 4.0
 
