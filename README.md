@@ -35,8 +35,9 @@ Both causes are fixed in the flow (09c2e97). Since then the partition's
 timing views are written for the clock transition that the top delivers at
 their clock pins, the clock tree stage repeats from run to run, and tree
 buffers no longer stand across a macro from their sinks; the release 5.0
-attempt with those changes stopped in its first ECO round on a pin that a
-new diode had left without router access (below). No `make signoff` from a
+attempt with those changes stopped in its first ECO round on a pin that
+the incremental detailed route found no access to, which the rounds now
+handle (below). No `make signoff` from a
 clean checkout has yet ended with `SIGNOFF PASS` at both levels, and
 `runs/signoff.csv` holds release 3.0's figures, which the current flow will
 not repeat. `signoff/pending` lists every open item with its figure.
@@ -79,7 +80,7 @@ The round's incremental detailed route found no access point on the flop
 `u_coincidence/_1585_`'s `RESET_B` pin and stopped. A new diode stood in the
 row above that flop, but with it and its neighbour taken out the route from
 the same database stopped the same way; with the wires of the 43 nets around
-the flop taken out it went on. From 2c16dc1's successor the round's detailed
+the flop taken out it went on. From 5de97fd the round's detailed
 route runs again after such an error with the wires around the named pin
 taken out; in a scratch build from this attempt's detailed route, round 1
 then routed to 0 violations with every net routed (run record Top-level ECO).
