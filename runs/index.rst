@@ -371,3 +371,14 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 
+   * - ECO round 1 with the rip-up after DRT-1231, again from the release
+       5.0 attempt's detailed route (:doc:`correlator_eco`)
+     - correlator
+     - 5de97fd
+     - ECO round 1, 0 routing violations, every net routed; 9 antenna nets
+     - +0.141 (func)
+     - 0
+     - +0.026 (ff)
+     - 0
+     - 0
+     - 
