@@ -517,4 +517,9 @@ hold buffers, the same DRT-1231 on ``u_coincidence/_1585_/RESET_B``, the
 wires of 43 nets taken out, routed again to 0 violations (1,709 s for the
 round), every net routed; 9 antenna nets, no slew or capacitance pin,
 functional setup +0.141 ns and ff hold +0.026 ns after it, for the next
-rounds.
+rounds. Rounds 2 to 5 then ran from it: round 2 buffered 2 pins and ended
+with 1 antenna net and ff hold +0.061 ns, round 3 cleared that net, and
+rounds 4 and 5 found nothing to repair. The last database has 0 antenna
+nets, no slew or capacitance pin, functional setup +0.147 ns and ff hold
++0.061 ns in the flow, 0 routing violations and no net without wires. It is
+a scratch layout of the current flow; sign-off was not run on it.

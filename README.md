@@ -83,8 +83,10 @@ the same database stopped the same way; with the wires of the 43 nets around
 the flop taken out it went on. From 5de97fd the round's detailed
 route runs again after such an error with the wires around the named pin
 taken out; in a scratch build from this attempt's detailed route, round 1
-then routed to 0 violations with every net routed (run record Top-level ECO).
-Rounds 2 to 5, the finish and sign-off of this layout have not been run.
+then routed to 0 violations with every net routed, and rounds 2 to 5 ended
+with 0 antenna nets, no slew or capacitance pin, functional setup +0.147 ns
+and ff hold +0.061 ns in the flow (run record Top-level ECO). Sign-off of
+that layout has not been run.
 
 ## Release 4.0
 
