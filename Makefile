@@ -105,7 +105,7 @@ $(PF)/9_final.gds: $(PF)/9_final.def flow/common/stream.py flow/common/sky130hd.
 
 $(PF)/final/views.inputs: $(PF)/9_final.odb FORCE
 	@mkdir -p $(dir $@)
-	@scripts/stamp.sh $@ $< flow/pattern_finder/views_final.tcl flow/pattern_finder/clock_pin.tcl $(PF_BACKEND)
+	@scripts/stamp.sh $@ $< flow/pattern_finder/views_final.tcl $(PF_BACKEND)
 $(PF)/final/pattern_finder_ss.lib $(PF)/final/pattern_finder.lef &: $(PF)/final/views.inputs
 	VIEW_CORNER=ss $(OPENROAD) flow/pattern_finder/views_final.tcl 2>&1 | tee $(PF)/final/views_ss.log
 $(PF)/final/pattern_finder_tt.lib: $(PF)/final/views.inputs

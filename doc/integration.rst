@@ -552,15 +552,16 @@ and hold at the worse of ss and ff, from flat timing of closure run 2 (the
 partition of release 2.0, the same as at ea855f7, and the top of 70dbb5a).
 Every port of every instance meets both in both modes.
 
-The partition's timing views are written for a transition at its clock pin
-of 0.75 ns at ss, 0.5 ns at tt and 0.35 ns at ff (``flow/pattern_finder/clock_pin.tcl``),
-the most that the top delivers there, and the top's views stage fails where
-the routed top delivers more. Up to release 3.0 they were written with an
-ideal edge, and the top's leaf drove ``u_slice0`` and ``u_slice1`` with
-0.72 ns at ss, where the partition's clock-to-output is 0.30 ns longer; that
-is why flat timing of release 3.0 missed the candidate outputs' setup by
-0.093 ns while the top's own timing had +0.112 ns (run record Partition clock
-pin transition). The budgets above did not change.
+The partition's timing views are written with an ideal edge at its clock
+pin. The routed top drives ``u_slice0`` and ``u_slice1`` from one leaf with
+0.72 ns of transition at ss, where the partition's clock-to-output is 0.30 ns
+longer than the views say; that is why flat timing of release 3.0 missed the
+candidate outputs' setup by 0.093 ns while the top's own timing had +0.112 ns
+(run record Partition clock pin transition). Views written for the
+transition that the top delivers closed that in a trial, but the top's tree
+built on them put the hit input registers about 1.07 ns after the mean at ss,
+against the 0.5 ns that the port registers are held to, so they are not in
+the flow. The budgets above did not change.
 
 Limits
 ------

@@ -88,3 +88,10 @@ global route databases, checksum for checksum (and the same placed database
 before them). Before the change, every run by hand had taken the other result
 from the one that ``make signoff`` took. One pair of runs does not prove that
 the stage always repeats, but the one step that was seen to differ is gone.
+
+The mirroring pass came back with the rest of release 4.0's clock tree stage
+when the partition views' change left the flow (run record Partition clock
+pin transition). Three of three runs inside ``make signoff`` (release 3.0,
+run 3a and release 4.0) took the same result with it, which is the one that
+``runs/signoff.csv`` records.
+

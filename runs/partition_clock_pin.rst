@@ -168,3 +168,32 @@ at ff on the routed wires, inside the views' 0.75 and 0.35 ns. Its first ECO
 round stopped (run record Top-level ECO), so there is no sign-off or flat
 timing of it.
 
+Last trial, and why the change left the flow
+--------------------------------------------
+
+The release 5.0 attempt's routed top was taken on in a scratch build with the
+ECO rip-up fix (5de97fd) through all five ECO rounds, the finish, its views
+and flat timing:
+
+* The top's views stage passed its clock pin test (0.660 ns at ss and 0.305
+  ns at ff at most, against 0.75 and 0.35 ns).
+* Flat timing: setup +0.507 ns in ``func`` at ss, every partition port
+  positive in both modes (candidate outputs +0.507 ns at worst). Hold missed
+  by 0.293 ns at ss and 0.197 ns at ff, all on ``hit_data`` into the hit
+  input registers.
+* In the top's own timing at ss the mean clock arrival at the registers is
+  5.787 ns and the hit input register ``u_hit_input/_1097_`` is clocked at
+  6.86 ns, 1.07 ns after it (0.39 ns at ff). Sign-off holds the port
+  registers to 0.5 ns from the mean (release 4.0: 0.414 ns), so this tree
+  would fail the clocks check. Flat timing's mean, which takes in the
+  partitions' registers, is earlier still (5.136 ns at ss), hence its larger
+  hold misses.
+
+So the views written for the pin's transition give the top the truth about
+the partitions' clock, and the tree that the builder then makes leaves the
+hit input registers far from the mean. Until the tree is made to hold the
+port registers together on these views, the flow went back to release 4.0's
+views and clock tree stage (the views' ideal edge, the last mirroring pass,
+no tree buffer moves); the ECO fixes stay. The trial's scripts are in the
+history at 8310a0f, da153eb and d4e371c.
+

@@ -76,49 +76,6 @@ foreach net [$block getNets] {
         puts [format "leaf %s: %d macro clock pins on its %s side moved to %s" [$net getName] [llength $terms] $side [$leaf getName]]
     }
 }
-# A tree buffer on the far side of a macro from all of its sinks moves to the sinks' side of that
-# macro, at the same x. On the top built on the partition views of 8310a0f (written for the clock
-# pin's transition), the builder's buffers clkbuf_4_14_0_clk_regs and clkbuf_4_15_0_clk_regs stood
-# at y = 1,270 um in the north strip, above SRAM 2, and fed leaf buffers in the band below the SRAM
-# row: each net went round the SRAM and its leaf inputs had 1.03 to 1.08 ns of slew at ss after
-# routing, against the limit of 1 ns. Moving every buffer to the centre of its sinks instead moved
-# 17 of the tree's buffers, up to 1,619 um, and rebuilt the tree's balance.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [list [$inst getName] [$inst getBBox]] }
-}
-set gap_dbu [expr {round(5 * [$block getDbUnitsPerMicron])}]
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set sinks {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { set driver $term } else { lappend sinks [[$term getBBox] yCenter] }
-    }
-    if {$driver eq "NULL" || ![llength $sinks]} continue
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[lsearch -exact [concat $clock_buffers $clock_root_buffer] [$master getName]] < 0} continue
-    set box [$driver getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    set low [tcl::mathfunc::min {*}$sinks]
-    set high [tcl::mathfunc::max {*}$sinks]
-    foreach {macro_name macro} [concat {*}$macro_boxes] {
-        if {$x < [$macro xMin] || $x > [$macro xMax]} continue
-        set new_y {}
-        if {$y >= [$macro yMax] && $high <= [$macro yMin]} { set new_y [expr {[$macro yMin] - $gap_dbu - [$master getHeight]}] }
-        if {$y <= [$macro yMin] && $low >= [$macro yMax]} { set new_y [expr {[$macro yMax] + $gap_dbu}] }
-        if {$new_y eq {}} continue
-        lassign [$inst getLocation] old_x old_y
-        $inst setLocation $old_x $new_y
-        $inst setPlacementStatus PLACED
-        puts [format "tree buffer %s moved from y = %.1f to %.1f um, to its %d sinks' side of %s" [$inst getName] \
-            [expr {$old_y / 1000.0}] [expr {$new_y / 1000.0}] [llength $sinks] $macro_name]
-        break
-    }
-}
-
 global_connect
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -155,10 +112,7 @@ report_functional 6_cts_before_repair
 repair_design
 repair_both_modes
 detailed_placement
-# No mirroring pass here: from one placed database it mirrored 5,541 cells in some runs and 5,542
-# in others, with the stage's log the same line for line up to it and the same wire length before
-# it, so that a clean rebuild gave one of two layouts (run record Top-level flow repeatability).
-# The placement stage's pass stays.
+optimize_mirroring
 global_connect
 check_placement -verbose
 

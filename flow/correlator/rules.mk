@@ -81,7 +81,7 @@ $(CR)/9_final.gds: $(CR)/9_final.def $(PARTITION_GDS) $(SRAM_LEF) flow/common/st
 # hand-off views of the routed top
 $(CR)/final/views.inputs: $(CR)/9_final.odb FORCE
 	@mkdir -p $(dir $@)
-	@scripts/stamp.sh $@ $< flow/correlator/views_final.tcl flow/pattern_finder/clock_pin.tcl $(CR_BACKEND)
+	@scripts/stamp.sh $@ $< flow/correlator/views_final.tcl $(CR_BACKEND)
 $(CR)/final/correlator_ss.lib $(CR)/final/correlator.lef &: $(CR)/final/views.inputs
 	VIEW_CORNER=ss $(OPENROAD) flow/correlator/views_final.tcl 2>&1 | tee $(CR)/final/views_ss.log
 $(CR)/final/correlator_tt.lib: $(CR)/final/views.inputs

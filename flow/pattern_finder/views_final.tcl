@@ -40,9 +40,6 @@ write_spef $view_dir/${design}_$corner.spef
 read_spef $view_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_timing $model_sdc
-# the transition that the top delivers at the clock pin (clock_pin.tcl)
-source flow/pattern_finder/clock_pin.tcl
-set_input_transition [dict get $clock_pin_transition $corner] [get_ports clk]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner ne "ss"} exit

@@ -31,16 +31,16 @@ checkout that built both levels (below), passed the record, slack, clocks,
 electrical, DRC, gate-level simulation, power and IR checks at the top, and
 failed routing, LVS and parasitics on two nets that its ECO rounds left
 unrouted, and antenna on a pending row that no longer had a net under it.
-Both causes are fixed in the flow (09c2e97). Since then the partition's
-timing views are written for the clock transition that the top delivers at
-their clock pins, the clock tree stage repeats from run to run, and tree
-buffers no longer stand across a macro from their sinks; the release 5.0
-attempt with those changes stopped in its first ECO round on a pin that
-the incremental detailed route found no access to, which the rounds now
-handle (below). No `make signoff` from a
-clean checkout has yet ended with `SIGNOFF PASS` at both levels, and
-`runs/signoff.csv` holds release 3.0's figures, which the current flow will
-not repeat. `signoff/pending` lists every open item with its figure.
+Both causes are fixed (09c2e97), and the ECO rounds now also survive a pin
+that their detailed route finds no access to (5de97fd). The release 5.0
+attempt tried partition views written for the clock transition that the top
+delivers, with two clock tree changes; that flow's layout passed flat setup
+but put the hit input registers 1.07 ns from the mean, so those changes were
+taken back out (below). The flow is now release 4.0's with the ECO fixes,
+which on release 4.0's own databases end their rounds clean. No `make
+signoff` from a clean checkout has yet ended with `SIGNOFF PASS` at both
+levels. `runs/signoff.csv` holds release 3.0's figures, which release 4.0
+repeated. `signoff/pending` lists every open item with its figure.
 
 ## Release 5.0 attempt
 
@@ -87,6 +87,15 @@ then routed to 0 violations with every net routed, and rounds 2 to 5 ended
 with 0 antenna nets, no slew or capacitance pin, functional setup +0.147 ns
 and ff hold +0.061 ns in the flow (run record Top-level ECO). Sign-off of
 that layout has not been run.
+
+The attempt's layout was then taken on in a scratch build through all five
+ECO rounds, the finish and flat timing (run record Partition clock pin
+transition): flat setup +0.507 ns with every partition port positive, but
+flat hold -0.293 ns on `hit_data` into the hit input registers, which the new
+tree clocks 1.07 ns after the mean arrival at ss in the top's own timing,
+against the 0.5 ns that sign-off allows port registers. The views and clock
+tree changes therefore left the flow again, which is back at release 4.0's
+views and clock tree stage; the ECO fixes (09c2e97, 5de97fd) stay.
 
 ## Release 4.0
 
