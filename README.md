@@ -47,7 +47,8 @@ repeated. `signoff/pending` lists every open item with its figure.
 `make signoff` from a clean checkout of d4e371c with an empty `build/`;
 during the top's detailed route its checkout was moved to
 09c2e97 (the ECO fix above and the pending row), before any ECO round ran,
-so each stage ran once on the scripts of 09c2e97. Changes since release 4.0:
+so each stage ran once on the scripts of 09c2e97. Changes since release 4.0,
+all but the ECO fixes taken out again since (end of this section):
 
 - **Partition views at the clock pin's transition (8310a0f).** The views
   were written with an ideal edge at the clock pin. On release 3.0's routed
@@ -55,16 +56,16 @@ so each stage ran once on the scripts of 09c2e97. Changes since release 4.0:
   0.72 ns of transition at ss, where the partition's clock-to-output is
   0.30 ns longer than at an ideal edge; that is the whole gap between flat
   timing (-0.093 ns) and the top's sign-off (+0.112 ns) on the candidate
-  outputs. The views are now written for 0.75 ns at ss, 0.5 ns at tt and
-  0.35 ns at ff (`flow/pattern_finder/clock_pin.tcl`), and from da153eb the
-  top's views stage fails where the routed top delivers more. A scratch top
+  outputs. The views were written for 0.75 ns at ss, 0.5 ns at tt and
+  0.35 ns at ff (`flow/pattern_finder/clock_pin.tcl` at 8310a0f), and from
+  da153eb the top's views stage failed where the routed top delivered more. A scratch top
   on these views reached +0.350 ns of flat setup (run record Partition clock
   pin transition).
 - **Clock tree stage (8310a0f, d4e371c).** The stage's last mirroring pass,
-  the one step whose result had differed between runs, is gone; the stage
-  run by hand and inside this `make signoff` gave the same database,
-  checksum for checksum. A tree buffer that stands on the far side of a
-  macro from all of its sinks moves to their side: on the scratch top one
+  the one step whose result had differed between runs, was taken out; the
+  stage run by hand and inside this `make signoff` gave the same database,
+  checksum for checksum. A tree buffer that stood on the far side of a
+  macro from all of its sinks moved to their side: on the scratch top one
   such buffer, in the north strip, fed eleven leaf buffers below SRAM 2 with
   1.03 to 1.08 ns of slew. Here the routed top had no pin over the slew limit.
 
