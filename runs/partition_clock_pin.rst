@@ -150,12 +150,12 @@ whether the flat check should count the top's ports from the top's own
 registers, as sign-off and the integration notes do, or whether the tree
 should bring the two means together.
 
-The second change is in the flow from 8310a0f
+The second change was in the flow from 8310a0f to 734bd7b
 (``flow/pattern_finder/clock_pin.tcl``, read by the partition's views stage),
-and from da153eb the top's views stage fails where the routed top gives a
+and from da153eb the top's views stage failed where the routed top gave a
 partition clock pin more transition than the views were written for. On
-release 3.0's routed top it passes at all three corners (worst 0.718 ns at
-ss, 0.457 ns at tt, 0.329 ns at ff); with the ss figure set to 0.5 ns it fails
+release 3.0's routed top that test passed at all three corners (worst 0.718 ns at
+ss, 0.457 ns at tt, 0.329 ns at ff); with the ss figure set to 0.5 ns it failed
 on ``u_slice0`` and ``u_slice1``.
 
 The release 5.0 attempt (``make signoff`` of d4e371c, moved to 09c2e97 before
