@@ -382,3 +382,15 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 
+   * - the release 5.0 attempt's layout through ECO rounds 2 to 5, the finish
+       and flat timing, scratch (:doc:`partition_clock_pin`)
+     - correlator
+     - 5de97fd
+     - GDS; flat setup +0.507 ns, hold -0.293 ns (hit inputs, clocked 1.07 ns
+       after the mean at ss); the views change left the flow
+     - +0.147 (func)
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0
+     - 
