@@ -387,7 +387,7 @@ None of these changes the layout.
 | hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.062 ns at ff, met at ss and tt | release 4.0 |
 | partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
 | top, routed | DRC, LVS and antenna clean | DRC clean, 0 nets over the antenna ratio; 2 nets unrouted, so LVS fails | release 4.0; runs/correlator_eco |
-| flat timing, both levels with their parasitics | at least 0 | setup `func` ss -0.093 ns (a partition output), `shift` ss +1.207 ns, hold at ff +0.062 ns (release 3.0; release 4.0's stopped on its unrouted nets); on views written for the clock pin's transition setup +0.350 ns, hold -0.131 ns on the hit inputs (scratch top) | release 3.0; runs/partition_clock_pin |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss -0.093 ns (a partition output), `shift` ss +1.207 ns, hold at ff +0.062 ns (release 3.0; release 4.0's stopped on its unrouted nets); on views written for the clock pin's transition, a trial not in the flow, setup +0.507 ns and hold -0.293 ns on the hit inputs (scratch top) | release 3.0; runs/partition_clock_pin |
 | static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 4.0: top 0.285% at 120.7 mW); own check with vectorless power: top 0.51%, partition 0.010% | release 3.0, 4.0 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
