@@ -488,8 +488,9 @@ PARTITION_ODB=build/pattern_finder/5_place.odb`). The floorplan check reads
 only the partition's outline, pins and row, which the placed abstract already
 has, so CI does not route the partition. `.ci/run` installs what these need and
 calls `make ci`. The routed levels, their sign-off and the own checks on them
-are left to `make signoff`. From a clean clone at commit fb66072 with an
-empty `HOME` it took 1,107 s (18 minutes) and ended with `ci: 9 passed, 0
-failed`: the top's function checks 1,107 s on eight jobs, the partition's
-992 s on six and the flow lane about 10 minutes. That run shared the machine
-with the partition build of release 3.0's `make signoff`.
+are left to `make signoff`. From a clean clone at commit 734bd7b (the flow
+as it stands; later commits change only documents) with an empty `HOME` it
+ended with `ci: 9 passed, 0 failed` in about 16 minutes: the top's function
+checks 893 s on eight jobs and the partition's on six, the flow lane about
+7 minutes. At fb66072 it took 1,107 s beside the partition build of release
+3.0's `make signoff`.
