@@ -5,6 +5,8 @@ source flow/common/backend.tcl
 source flow/correlator/backend.tcl
 source flow/common/slack.tcl
 source flow/common/checks.tcl
+source flow/common/fanout_tree.tcl
+source flow/correlator/steer.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -46,6 +48,22 @@ if {$overflow > $max_overflow} {
     write_db $build_dir/7_grt_failed.odb
     exit 1
 }
+
+# Signals steered through another channel or round the row's end, and a new route.
+set step_start [clock seconds]
+for {set pass 1} {$pass <= $steer_passes} {incr pass} {
+    if {[steer_channels] == 0} break
+    file delete $congestion_report
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report
+    set overflow [congestion_overflow $congestion_report]
+    puts "global route overflow after steering: $overflow"
+    if {$overflow > $max_overflow} {
+        puts "FAIL global route leaves an overflow of $overflow after steering (see $congestion_report)"
+        write_db $build_dir/7_grt_failed.odb
+        exit 1
+    }
+}
+puts "steering: crossing nets in the guides, [steer_counts [steer_crossings]]; [expr {[clock seconds] - $step_start}] s"
 
 estimate_parasitics -global_routing
 report_slack 7_grt_before_repair
@@ -127,7 +145,7 @@ report_slack 7_grt
 report_functional 7_grt
 puts "global route took [expr {[clock seconds] - $start}] s"
 
-set problems [concat [placement_problems $build_dir/reports/7_grt.check_placement.rpt] [supply_problems]]
+set problems [concat [placement_problems $build_dir/reports/7_grt.check_placement.rpt] [supply_problems] [steer_problems]]
 if {[llength $problems]} {
     foreach problem [lrange $problems 0 49] { puts "FAIL $problem" }
     write_db $build_dir/7_grt_failed.odb

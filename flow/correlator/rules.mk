@@ -54,7 +54,7 @@ $(CR)/6_cts.odb: $(CR)/6_cts.inputs
 	$(OPENROAD) flow/correlator/cts.tcl 2>&1 | tee $(CR)/6_cts.log
 
 $(CR)/7_grt.inputs: $(CR)/6_cts.odb FORCE
-	@scripts/stamp.sh $@ $< flow/correlator/grt.tcl $(CR_BACKEND)
+	@scripts/stamp.sh $@ $< flow/correlator/grt.tcl flow/correlator/steer.tcl flow/common/fanout_tree.tcl $(CR_BACKEND)
 $(CR)/7_grt.odb: $(CR)/7_grt.inputs
 	$(OPENROAD) flow/correlator/grt.tcl 2>&1 | tee $(CR)/7_grt.log
 
