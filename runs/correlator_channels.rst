@@ -311,3 +311,89 @@ with the clock nets kept in their channels (for example routed before the
 capacity is held back, or with the region left uncapped where a clock trunk
 crosses), or the register stage for part of the record in the west channel
 named above.
+
+Fixed repeaters in another crossing
+-----------------------------------
+
+From 5922beb the global route stage steers signals instead of capacity
+(``flow/correlator/steer.tcl``). After the first route it counts the nets
+whose guides cross the cut line in each channel and at each row end. While
+channel 1-2 or 2-3 is over 56 (8 under the plan's 64, since the guides count
+a few more nets than the routed wires), it takes signals out of it by rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - sources
+     - to
+     - first taken
+   * - 2-3
+     - read sequencer (the stream)
+     - the row's east end, at most 20 nets there
+     - the sources furthest east
+   * - 1-2
+     - record builder (the record)
+     - channel 0-1
+     - the sources furthest west
+   * - 2-3
+     - record builder
+     - channel 0-1
+     - the sources furthest west
+
+For each signal the buffers that repair hung on it go, and a ``buf_4`` is
+placed on a free site just across the cut line from the source, inside the
+new crossing, to drive the loads on the far side of the row. A new route
+follows, and the count is taken again, up to three passes. The repeaters are
+placed, not fixed, so that repair can size them; the stage fails if
+legalization has moved one out of its crossing (seen failing once on the
+trial's database, with ``steer_0`` moved into the south strip by hand).
+
+The clock nets are not touched, so their routes stay where the router puts
+them. The price is wire: a record bit whose sources sit at x = 1,500 um now
+runs about 760 um west in the south strip before it climbs. On the routed
+top of release 7.0 every path through the record's and the stream's
+crossing nets had 3.6 ns or more of setup slack at ss (the record 5.8 ns or
+more), so the detour costs no timing that matters.
+
+Scratch trial from release 7.0's clock tree stage at four threads (the flow
+runs eight):
+
+.. list-table:: Crossing nets in guides
+   :header-rows: 1
+
+   * - step
+     - 0-1
+     - 1-2
+     - 2-3
+     - east end
+     - overflow
+   * - first route
+     - 5
+     - 84
+     - 88
+     - 1
+     - 0
+   * - after pass 1 (19 stream signals east, 28 and 13 record signals to 0-1)
+     - 43
+     - 63
+     - 43
+     - 25
+     - 0
+   * - after pass 2 (7 more record signals to 0-1)
+     - 50
+     - 55
+     - 44
+     - 25
+     - 0
+   * - end of the stage, after repair and the antenna rounds
+     - 56
+     - 54
+     - 48
+     - 22
+     - 0
+
+The stage ended at +0.017 ns of functional setup at ss and +0.043 ns of
+hold at ff, against +0.040 ns and +0.042 ns without steering on the same
+clock tree stage. The ECO rounds repair setup below 0.05 ns after detailed
+route.
