@@ -2037,6 +2037,48 @@ module correlator_tb;
 
   // overflow: a full queue drops and counts
 
+  function automatic int drops_from(int first_beat0);
+    int count = 0;
+    foreach (drop_cycles[i]) if (drop_cycles[i] >= first_beat0) count++;
+    return count;
+  endfunction
+
+  task automatic lock_core_with_axi_clk(bit level);
+    do @(negedge clk); while (axi_clk !== !level);
+    @(posedge clk);
+    lock_core();
+    if ((axi_clk === level) != ((cycle - lock_cycle) % 2 == 0)) fail("bench: lock in the wrong half of the axi_clk cycle");
+  endtask
+
+  // The clear pulse covers both clk cycles of one crossing, and the lock decides in which of them the
+  // drops land, so this runs once for each axi_clk level at beat 0. A drop from an accept at beat 0 of
+  // cycle c lands in cycle c + 3, and a clear whose handshake ends cycle h acts in cycle h + 1. Every
+  // drop from beat 0 of cycle h - 2 on must be counted.
+  task automatic clear_during_drops(bit level);
+    axi_result_t result;
+    int counted;
+
+    pulse_resets(1'b1, 1'b0, 0, 2);
+    wait_cycles(4);
+    lock_core_with_axi_clk(level);
+    ready_mode = READY_LOW;
+    forced_accepts = 32;
+    wait_crossings(22);
+    axi_transfer(1'b1, 8'h10, 32'h0000_0002, 4'hf, 1'b0, '0, 0, result);
+    if (result.lost) fail("STATUS clear during drops lost");
+    while (forced_accepts > 0) @(negedge clk);
+    wait_crossings(4);
+
+    counted = drops_from(result.write_handshake - 2);
+    if (counted < 1 || counted >= drop_cycles.size())
+      fail($sformatf("bench: the STATUS clear came outside the drops, %0d of %0d after it", counted, drop_cycles.size()));
+    check_status(1, 16, counted);
+    axi_write(8'h10, 32'h0000_0002);
+    check_status(0, 16, 0);
+    ready_mode = READY_HIGH;
+    wait_packets_out();
+  endtask
+
   task automatic test_overflow();
     int mark;
     int drops = 0;
@@ -2073,6 +2115,11 @@ module correlator_tb;
     ready_mode = READY_RANDOM;
     wait_packets_out();
     random_traffic = 1'b0;
+    drain();
+
+    // clear with the drop in each clk cycle of the clear
+    clear_during_drops(1'b0);
+    clear_during_drops(1'b1);
     drain();
   endtask
 
