@@ -43,7 +43,8 @@
       "+test=both_resets +seed=8",
       "+test=axi +seed=9",
       "+test=phase +seed=10",
-      "+test=crowded +seed=11"
+      "+test=crowded +seed=11",
+      "+test=threshold +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1453,6 +1453,12 @@ module correlator_tb;
       fail($sformatf("%s: %0d stubs in crossings %0d to %0d, expected %0d", what, stubs_between(first, last), first, last, count));
   endfunction
 
+  function automatic void expect_pattern(int crossing_out, int slot, int pattern, string what);
+    logic [31:0] stub = stub_of(crossing_out, slot);
+    if (!stub[31] || int'(stub[18:15]) != pattern)
+      fail($sformatf("%s: crossing %0d slot %0d is %h, expected pattern %0d", what, crossing_out, slot, stub, pattern));
+  endfunction
+
   // workload: sustained random traffic, two configurations
 
   task automatic test_workload();
@@ -1939,6 +1945,40 @@ module correlator_tb;
     expect_stub_count(closed - 3, closed + 10, 0, "window closed");
     expect_stub(delayed, 0, 45, 60, 7, "anode delay 5");
     expect_stub(farthest, 0, 45, 70, 8, "anode delay 15");
+  endtask
+
+  // threshold: two-layer tracks at threshold 2
+
+  // Each slice's key 18 gets a key layer hit and a layer 0 hit three half-strips west. Patterns 0
+  // to 2 find only the key layer and patterns 3 and 5 find both, so the best pattern is 3 with two
+  // layers, and no other key reaches two.
+  task automatic test_threshold();
+    stimulus_t x;
+    int start [SLICES];
+
+    configure(32'h0000_0002, 32'h0000_7f00, 32'h0000_0710);
+    lock_core();
+    ready_mode = READY_RANDOM;
+    send_idle(20);
+
+    for (int i = 0; i < SLICES; i++) begin
+      int key = SLICE_KEYS * i + 18;
+      start[i] = next_free_crossing();
+      x = empty_crossing();
+      add_hit(x, 2, key);
+      add_hit(x, 0, key - 3);
+      x.anode_stub[15:0] = anode(1, 30 + i, start[i]);
+      send(x);
+      send_accept_at(start[i] + 16);
+      send_idle(20);
+    end
+    drain();
+
+    for (int i = 0; i < SLICES; i++) begin
+      expect_stub_count(start[i], start[i] + 12, 1, "two-layer track");
+      expect_stub(start[i], 0, SLICE_KEYS * i + 18, 30 + i, 3, "two-layer track");
+      expect_pattern(start[i], 0, 3, "two-layer track");
+    end
   endtask
 
   // readout: latency limits, illegal writes, windows, overwrites
@@ -2634,6 +2674,7 @@ module correlator_tb;
       "crowded": test_crowded();
       "tracks": test_tracks();
       "ranking": test_ranking();
+      "threshold": test_threshold();
       "readout": test_readout();
       "overflow": test_overflow();
       "core_reset": test_core_reset();
