@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_cycles_per_crossing,2
 correlator,bench_latency_cycles,13
-correlator,cell_area_um2,189392
+correlator,cell_area_um2,189991
 correlator,core_area_um2,3.79085e+06
 correlator,die_area_um2,3.79085e+06
-correlator,excepted_endpoints,1302
+correlator,excepted_endpoints,1288
 correlator,exceptions,8
-correlator,hold_slack_ns,0.041462
+correlator,hold_slack_ns,0.009188
 correlator,max_delays_ns,12.475
 correlator,period_ns,12.475
-correlator,power_mw,120.716
-correlator,setup_slack_ns,0.068852
+correlator,power_mw,120.874
+correlator,setup_slack_ns,0.083755
 correlator,synth_cells,8396
-correlator,timed_endpoints,13997
-correlator,wire_length_um,1.54107e+06
+correlator,timed_endpoints,13990
+correlator,wire_length_um,1.55534e+06
 pattern_finder,bench_cycles_per_crossing,2
 pattern_finder,bench_latency_cycles,13
 pattern_finder,cell_area_um2,177054
