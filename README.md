@@ -610,21 +610,29 @@ The test command is
 
     make ci
 
-Two mutants survive the bench, one at each level, in release 7.0's sign-off
-runs (each `mutants` check passed, 96.7% of all mutants and 100% of the
-control mutants caught). Neither has a test that kills it yet:
+Each level's mutants check catches every mutant of its draw since two runs
+were added for release 7.0's two survivors (bench, coverage and mutants
+checks on the sources, before release 8.0):
 
-- top, survivor 9: `u_readout_buffer.clear_seen` stuck at 0
-  (`rtl/readout_buffer.sv`, the drop status). The clear pulse spans two clk
-  cycles and must act in its first only. Stuck at 0, it also acts in the
-  second, which clears a drop counted in the first cycle. A drop comes at
-  most once a crossing, so only a drop in the first cycle of the pulse tells
-  the two apart. The overflow run clears while drops keep coming but does not
-  check the count after that clear (`check_status(1, 16, -1)`). A run that
-  clears at each phase of the crossing and checks the exact count would.
-- partition, survivor 12: bit 2 of `reach_any` inverted in the
-  `~reach_any[6:1]` term of `u_key_select.gen_best[18].at_best`
-  (`rtl/key_select.sv`). It has not been analysed.
+- top, survivor 9: `u_readout_buffer.clear_seen` stuck at 0 (the drop
+  status). The clear pulse spans two clk cycles and must act in its first
+  only, and the core's lock decides in which of them a drop lands. The
+  overflow run now clears STATUS while drops keep coming, once at each
+  `axi_clk` level at beat 0, and checks the exact dropped count. The mutant
+  reports 8 drops where 9 are expected. Top: 30 of 30 and 20 of 20 control
+  mutants caught.
+- partition, survivor 12: a `reach_any` bit inverted in key 18's `at_best`
+  for pattern 2 (`rtl/key_select.sv`). Every other run uses a threshold of
+  3 to 5, so a key with exactly two layers was never reported. The threshold
+  run (`+test=threshold +seed=13`, partition bench only, since the top's
+  bench already has the twelve runs that the tool allows) sets the threshold
+  to 2 and gives key 18 of each slice a track that only patterns 3 and 5
+  find. The mutant reports pattern 2 where 3 is expected. Partition: 30 of
+  30 and 20 of 20 control mutants caught.
+
+A weakness remains: the threshold run covers key 18 at threshold 2 only, so
+the same change at another key, or a pattern mix-up at threshold 1, would
+likely survive a draw that picked it.
 
 It runs three lanes side by side: the sign-off command's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks of the top, the same checks of the
