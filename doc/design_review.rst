@@ -45,7 +45,9 @@ testbench run or implementation check that covers it.
      - The record goes north in two 64-bit halves, the queue, read sequencer
        and word select sit in the band so only the 32-bit stream comes back,
        the channels hold repeaters only, and the strips are sized for all of
-       the top's logic (Correlator plan, Sizes and outline).
+       the top's logic. The top's global route stage steers part of the
+       record through channel 0-1 and part of the stream round the row's east
+       end (Correlator plan, Sizes and outline).
      - top global route with no overflow, the floorplan check script
    * - R4. No room north of the SRAMs
      - With the SRAM row flush with the north edge, the AXI pins,

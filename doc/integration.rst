@@ -589,29 +589,29 @@ below with its figure and run.
      - run
    * - top utilization
      - 21.8% of the area outside the macro rows, against 44%
-     - release 7.0, routed check
+     - release 8.0, routed check
    * - outline
      - 2,952.7 x 1,283.8 um, 2.30:1 against about 2:1
      - Top-level first route, 66f3c20 (unchanged since)
    * - die area
      - 3,790,846 um2 against at most 3,251,000 um2
-     - release 7.0 sign-off
-   * - channel signals
-     - 80 signal nets between ``u_slice1`` and ``u_slice2`` and 83 between
-       ``u_slice2`` and ``u_slice3``, against 64
-     - release 7.0, routed check
+     - release 8.0 sign-off
 
-Release 7.0's top sign-off passed every check but the die-area goal and the
-record (29 passed): setup +0.069 ns, hold +0.041 ns, at every corner and in
-both modes. The record is open because ``runs/signoff.csv`` held an earlier
-run's figures. It now holds release 7.0's (1a62aa4), and a second build of
-the same commit wrote the same databases. Flat timing of release 7.0, with
-the partitions' cells timed in place, met setup and hold in both modes at ss
-and ff (setup +0.306 ns in ``func`` at ss, hold +0.037 ns at ff), and every
-port of every instance met both. The top's own sign-off, on the partition
-views written for the clock pin's transition, is the more pessimistic of the
-two on the candidate outputs (above). The partition is signed off
-(``SIGNOFF PASS``) in the same run. The shift-mode reset path and the
+Release 8.0's top sign-off passed every check but the die-area goal (30
+passed, the record included): setup +0.084 ns and hold +0.009 ns, at every
+corner and in both modes. The hold figure is on ``readout_ready`` into the
+stream slice at ff, so the chip must keep that input's minimum delay at or
+above the budget's 0 ns. Flat timing of release
+8.0, with the partitions' cells timed in place, met setup and hold in both
+modes at ss and ff (setup +0.231 ns in ``func`` at ss, hold +0.009 ns at
+ff), and every port of every instance met both. The top's own sign-off, on
+the partition views written for the clock pin's transition, is the more
+pessimistic of the two on the candidate outputs (above). The partition is
+signed off (``SIGNOFF PASS``) in the same run. The partition channels carry
+45, 51 and 44 signal nets against the plan's 64: the top's global route
+stage takes part of the record through channel 0-1 and part of the stream
+round the partition row's east end with repeaters placed there (run record
+Top-level channel traffic). The shift-mode reset path and the
 four-state run's unknowns of release 1.0 are closed (the partition's
 balanced reset tree; the read sequencer's reset, Correlator design review,
 I7). The stream leaves through a register slice, so ``readout_ready`` keeps

@@ -504,6 +504,17 @@ only the 32-bit stream with its valid, last and ready signals comes back. The
 configuration going south and the status coming north make up most of the
 rest. The floorplan check script counts the signals through each channel.
 
+Left to itself, the router does not spread this traffic evenly. The record
+builder sits in the middle of the south strip and the read sequencer above
+channel 2-3, so in release 7.0 channels 1-2 and 2-3 carried 80 and 83 nets
+and channel 0-1 carried one. The top's global route stage therefore counts
+the crossings after its first route, and while channel 1-2 or 2-3 is over 56
+it takes record bits through channel 0-1 and stream bits round the
+partition row's east end, each through a repeater placed in its new
+crossing. These paths had 3.6 ns or more of setup slack, which easily pays
+for a detour of up to about 1.2 mm. Release 8.0 routed 45, 51 and 44 nets
+through the three channels (run record Top-level channel traffic).
+
 Partition port budgets
 ----------------------
 

@@ -397,3 +397,39 @@ The stage ended at +0.017 ns of functional setup at ss and +0.043 ns of
 hold at ff, against +0.040 ns and +0.042 ns without steering on the same
 clock tree stage. The ECO rounds repair setup below 0.05 ns after detailed
 route.
+
+The clean-checkout run of f867895 (eight threads) steered the same 67
+signals in the same two passes, with the same counts. On its routed wires:
+
+.. list-table:: Signal nets across each channel, routed check
+   :header-rows: 1
+
+   * - run
+     - 0-1
+     - 1-2
+     - 2-3
+   * - release 7.0 (no steering)
+     - 1
+     - 80
+     - 83
+   * - run of f867895, after detailed route
+     - 45
+     - 51
+     - 46
+   * - run of f867895, final database
+     - 45
+     - 51
+     - 44
+
+Detailed route left 0 violations, 99 antenna nets and -0.063 ns of
+functional setup at ss on the candidate-merge path that release 6.0 also
+missed there. The ECO rounds took it to +0.084 ns with hold +0.061 ns at ff,
+0 antenna nets and no slew or capacitance pin. No clock pin was over its
+slew limit at sign-off (clocks and electrical passed). The top's sign-off
+passed every check but the record, which still held release 7.0's figures,
+and the die-area goal. Its hold margin, +0.009 ns on ``readout_ready`` into
+the stream slice at ff, is the smallest of any release: the ECO rounds left
+no path under +0.061 ns at ff, and sign-off, which takes the input delay at
+its own mean clock arrival, sees at least 0.052 ns less on this input. The
+picture in the README shows the channel 0-1 repeaters as the red cluster
+halfway up that channel.

@@ -523,3 +523,41 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 189,392
+   * - :doc:`correlator_channels`, steering with fixed repeaters, scratch
+       global route from release 7.0's clock tree stage (four threads)
+     - correlator
+     - 5922beb
+     - global route; guides 56 / 54 / 48 across the channels, 22 at the
+       east end (5 / 84 / 88 / 1 before)
+     - +0.017 (func)
+     - 0
+     - +0.043 (ff)
+     - 0
+     - 
+     - 
+   * - ``make signoff`` from a clean checkout of f867895 (README, Release
+       8.0)
+     - correlator
+     - f867895
+     - sign-off: 29 passed, failed only the record (1,288 against 1,302),
+       then recorded in 7bce91b; flat setup +0.231 ns, hold +0.009 ns;
+       channels 45 / 51 / 44; partition PASS
+     - +0.084
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 189,991
+   * - release 8.0, ``make signoff`` from a clean checkout of 155e425
+       (README)
+     - correlator
+     - 155e425
+     - sign-off: 30 passed, open goals, record passed;
+       flat setup +0.231 ns, hold +0.009 ns; channels 45 / 51 / 44;
+       partition PASS
+     - +0.084
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 189,991

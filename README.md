@@ -16,7 +16,7 @@ level `correlator`.
 
 ![Routed top level: SRAM row, partition row, strips](doc/layout.png)
 
-The picture is the routed top level of release 7.0 (below), drawn by `make
+The picture is the routed top level of the run of f867895, whose databases release 8.0 repeats (below), drawn by `make
 layout-picture` with `scripts/layout_picture.tcl` and
 `scripts/layout_picture.py`: the four SRAMs in MY/R0 facing pairs across the
 top, the four partitions in one R0 row below them, the soft-blocked channels
@@ -24,31 +24,73 @@ top, the four partitions in one R0 row below them, the soft-blocked channels
 south strip, record buffer and readout (blue) in the band, control registers
 (orange) in the north strip, and buffers, diodes and the clock tree (red).
 
-**Status: partition signed off; top not signed off, with its goal and record
-open.** Release 7.0 (below), `make signoff` of 0085d67 from a clean checkout,
-ended `signoff: 14 passed, 0 failed`: `SIGNOFF PASS pattern_finder: 29
-passed`, and `SIGNOFF OPEN correlator (not signed off): 29 passed; open:
-goals, record`, with every own check and its negative case passing. Every
-top check passed (setup +0.069 ns, hold +0.041 ns, clocks, electrical,
-antenna, DRC, LVS, gate-level simulation, power, IR) but two, both open
-under pending rows: the die-area goal, and the record, which still held the
-run of 45bcac5's figures (1,302 excepted endpoints against 1,290). Its
-figures are now recorded (1a62aa4). A second build of 0085d67 from an empty
-`build/`, beside release 7.0 on the same machine, wrote the same databases
-checksum for checksum at both levels, from the top's floorplan to its final
-database (the GDS files differ only in the time stamps of their library and
-structure records). On that second build, `signoff run
-signoff/correlator.toml` from a checkout of 1a62aa4 passed the record (17 of
-17 items, 1,302 excepted endpoints) and every other check but LVS. Its LVS
-stopped with an error on `pattern_finder`, since the partition's sign-off run
-on that build was still going when the top's LVS looked for it (it then
-ended `SIGNOFF PASS pattern_finder: 29 passed`). That run ended `SIGNOFF FAIL
-correlator (not signed off): 29 passed; failed: lvs; open: goals`. It is not
-a `make signoff`, which runs the partition's sign-off first. A clean-checkout
-`make signoff` that passes the record has not been run yet. What is open,
-with its figure, is in `signoff/pending`: the die-area goal, the top's
-utilization and outline, and two partition channels (80 and 83 nets against
-64).
+**Status: partition signed off; top open on its die-area goal alone.**
+Release 8.0 (below), `make signoff` of 155e425 from a clean checkout, ended
+`signoff: 14 passed, 0 failed`: `SIGNOFF PASS pattern_finder: 29 passed`,
+and `SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals`, with
+every own check and its negative case passing. Every top check passed,
+the record included (setup +0.084 ns, hold +0.009 ns, clocks, electrical,
+antenna, DRC, LVS, gate-level simulation, power, IR, mutants), but the
+die-area goal, which is open under its pending row. The partition channels
+now carry 45, 51 and 44 signal nets against 64, since the global route stage
+takes part of the record through channel 0-1 and part of the stream round
+the partition row's east end (run record Top-level channel traffic). What is
+open, with its figure, is in `signoff/pending`: the die-area goal, and the
+top's utilization and outline, which follow from the same floorplan.
+
+## Release 8.0
+
+`make signoff` from a clean checkout of 155e425 with an empty `build/`, in
+6,223 s (1 h 44 min). Changes since release 7.0:
+
+- **Channel steering with fixed repeaters** (5922beb). After the top's first
+  global route, the stage counts the nets whose guides cross the partition
+  row's cut line in each channel. While channel 1-2 or 2-3 has more than 56,
+  it takes record builder signals to channel 0-1 and read sequencer signals
+  round the row's east end. For each signal, the buffers that repair had hung
+  on it go, and a `buf_4` placed just across the cut line in the new
+  crossing drives the far side's loads. The clock nets are left to the
+  router, unlike bb4d0f7's capacity steering. 67 signals moved in two passes
+  (19 of the stream east, 48 of the record to channel 0-1), and the stage
+  ended with 56, 54 and 48 nets in the guides and no overflow.
+- **Two bench runs for release 7.0's surviving mutants** (a23b7fc, 44b38d3;
+  see Tests). Both levels' mutants checks now catch every mutant of their
+  draw.
+- **Record** (7bce91b): `runs/signoff.csv` holds the figures of the run of
+  f867895, the same flow, from `signoff run --record` on its build. That
+  run's own top sign-off failed only the record (1,288 excepted endpoints
+  against release 7.0's 1,302).
+
+| step | result |
+|---|---|
+| partition, synthesis to GDS and views | built in 1,093 s |
+| `signoff run signoff/pattern_finder.toml` | `SIGNOFF PASS pattern_finder: 29 passed` (setup +0.284 ns, hold +0.062 ns) |
+| top, synthesis to GDS and views | built in 3,348 s. Functional setup / ff hold by stage: tree repair +0.006 / +0.051 ns; global route +0.017 / +0.043 ns; detailed route 0 violations, 99 antenna nets, -0.063 / +0.022 ns; ECO rounds +0.084 / +0.061 ns, 0 antenna nets, no slew or capacitance pin. Partition clock pins at most 0.718 / 0.460 / 0.332 ns at ss / tt / ff (views 0.80 / 0.53 / 0.38) |
+| `signoff run signoff/correlator.toml` | `SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals` |
+| own checks | scan-shift, four-state, flat-timing, ir-drop, routed-check and their negative cases pass |
+| totals | `signoff: 14 passed, 0 failed` |
+
+- Top sign-off: setup +0.084 ns (`u_slice3/candidate1[5]` into the
+  candidate merge, `func` at ss), hold +0.009 ns (`readout_ready` into the
+  stream slice at ff, in both modes), power 120.87 mW, IR 0.283%. The record
+  passed against the run of f867895's figures.
+- The hold margin is the smallest of any release. The flow's ECO rounds
+  left no path under +0.061 ns at ff, and sign-off, which takes the input
+  delay at its own mean clock arrival, sees at least 0.052 ns less on this
+  input (the ECO settings name this path as the reason for their 0.06 ns
+  margin).
+- goals: die area 3,790,846 um2 against at most 3,251,000 um2, as before.
+- Flat timing: setup `func` ss +0.231 ns, `shift` ss +1.593 ns, hold at ff
+  +0.009 ns, and every partition port met.
+- Routed check: channels 45, 51 and 44 nets against 64; utilization 21.8%
+  outside the macro rows.
+
+The run of f867895 (release 8.0's flow with release 7.0's bench) wrote the
+same databases as release 8.0 at both levels, from the top's floorplan to
+its final database, checksum for checksum. Its sign-off passed every check
+but the record. CI from a clean clone at 44b38d3 with an empty `HOME`:
+`ci: 9 passed, 0 failed` in 1,098 s. The later commits change only the
+record and documents.
 
 ## Release 7.0
 
@@ -514,24 +556,24 @@ None of these changes the layout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.069 ns (sign-off, worst of both modes and all corners; -0.042 ns in release 6.0) | release 7.0 |
-| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.041 ns, met at every corner | release 7.0 |
+| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.084 ns (sign-off, worst of both modes and all corners; -0.042 ns in release 6.0) | release 8.0 |
+| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.009 ns at ff (`readout_ready` into the stream slice), met at every corner | release 8.0 |
 | partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
-| top, routed | DRC, LVS and antenna clean | clean | release 7.0 |
-| flat timing, both levels with their parasitics | at least 0 | setup `func` ss +0.184 ns (`candidate1` of `u_slice3`), `shift` ss +1.212 ns, hold at ff +0.056 ns; +0.339 ns setup in the run of 45bcac5, +0.004 ns in the run of f73a3dc (ideal-edge partition views) | release 6.0; runs/partition_clock_pin |
-| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (release 7.0: top 0.285% at 120.72 mW, partition 0.005%); own check with vectorless power: top 0.509%, partition 0.010% | release 7.0 |
+| top, routed | DRC, LVS and antenna clean | clean | release 8.0 |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss +0.231 ns, `shift` ss +1.593 ns, hold at ff +0.009 ns; +0.306 ns setup in release 7.0, +0.004 ns in the run of f73a3dc (ideal-edge partition views) | release 8.0; runs/partition_clock_pin |
+| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (top 0.283% at 120.87 mW); own check with vectorless power: top 0.499%, partition 0.010% | release 8.0 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
 | partition utilization (routed) | 50% | 49.9% | runs/pattern_finder_first_route |
-| top utilization (routed) | 44% | 21.8% of the area outside the macro rows | release 7.0, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
+| top utilization (routed) | 44% | 21.8% of the area outside the macro rows | release 8.0, routed-check; runs/correlator_dataflow_placement and runs/correlator_strip_wiring for the attempts |
 | die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 2.0 |
-| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 1, 80 and 83 signals against 64 | release 7.0, routed-check; runs/correlator_channels for the steering trials |
+| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 45, 51 and 44 signals against 64 (1, 80 and 83 in release 7.0) | release 8.0, routed-check; runs/correlator_channels |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | runs/correlator_first_route |
 | partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | runs/patterns_trial, partition sign-off |
 | top's own size | about 15,000 cells | 8,396 synthesized, 16,607 routed (with the antenna diodes) | closure run 2 |
 | placed cells in all | about 83,000 | 81,911 (taps aside) | runs/correlator_first_route |
 | coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100% | release 2.0 sign-off runs |
-| mutants caught (all / control) | at least 85% / 70% | correlator 96.7% / 100%; pattern_finder 96.7% / 100%; one survivor at each level without a killing test (Tests) | release 7.0 sign-off runs |
+| mutants caught (all / control) | at least 85% / 70% | correlator 100% / 100%; pattern_finder 100% / 100% (96.7% / 100% at each level in release 7.0; Tests) | release 8.0 sign-off runs |
 | scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (380 each) and 1 on axi_clk (70); all 24 flush in simulation | release 2.0, scan-shift |
 
 ## Layout of the repository
@@ -558,8 +600,9 @@ inputs changes. The top's stages after placement are the clock trees
 (`5_tree`, built against the partition's views with an ideal edge at its
 clock pin), the repair after them (`6_cts`, on the views written for the
 transition that the top delivers there, as every later stage and sign-off;
-run record Partition clock pin transition), global route with repair and antenna rounds on the global routes
-(`7_grt`), detailed route (`8_route`), five ECO rounds on the routed wires
+run record Partition clock pin transition), global route with channel
+steering, repair and antenna rounds on the global routes (`7_grt`; run
+record Top-level channel traffic), detailed route (`8_route`), five ECO rounds on the routed wires
 (`8_eco1` to `8_eco4`, `8_eco`: diodes, a buffer beside each pin that a
 round of diodes left over the antenna ratio, slew and capacitance splits,
 hold, and functional setup below 0.05 ns by cell sizing and pin swaps, each
@@ -610,25 +653,23 @@ The test command is
 
     make ci
 
-Each level's mutants check catches every mutant of its draw since two runs
-were added for release 7.0's two survivors (bench, coverage and mutants
-checks on the sources, before release 8.0):
+In release 8.0 each level's mutants check caught every mutant of its draw
+(30 of 30, and 20 of 20 control mutants), since two runs were added for
+release 7.0's two survivors:
 
 - top, survivor 9: `u_readout_buffer.clear_seen` stuck at 0 (the drop
   status). The clear pulse spans two clk cycles and must act in its first
   only, and the core's lock decides in which of them a drop lands. The
   overflow run now clears STATUS while drops keep coming, once at each
   `axi_clk` level at beat 0, and checks the exact dropped count. The mutant
-  reports 8 drops where 9 are expected. Top: 30 of 30 and 20 of 20 control
-  mutants caught.
+  reports 8 drops where 9 are expected.
 - partition, survivor 12: a `reach_any` bit inverted in key 18's `at_best`
   for pattern 2 (`rtl/key_select.sv`). Every other run uses a threshold of
   3 to 5, so a key with exactly two layers was never reported. The threshold
   run (`+test=threshold +seed=13`, partition bench only, since the top's
   bench already has the twelve runs that the tool allows) sets the threshold
   to 2 and gives key 18 of each slice a track that only patterns 3 and 5
-  find. The mutant reports pattern 2 where 3 is expected. Partition: 30 of
-  30 and 20 of 20 control mutants caught.
+  find. The mutant reports pattern 2 where 3 is expected.
 
 A weakness remains: the threshold run covers key 18 at threshold 2 only, so
 the same change at another key, or a pattern mix-up at threshold 1, would
