@@ -88,9 +88,8 @@ top's utilization and outline, which follow from the same floorplan.
 The run of f867895 (release 8.0's flow with release 7.0's bench) wrote the
 same databases as release 8.0 at both levels, from the top's floorplan to
 its final database, checksum for checksum. Its sign-off passed every check
-but the record. CI from a clean clone at 44b38d3 with an empty `HOME`:
-`ci: 9 passed, 0 failed` in 1,098 s. The later commits change only the
-record and documents.
+but the record. CI from a clean clone at 70df1d4 with an empty `HOME`:
+`ci: 9 passed, 0 failed` in 1,138 s (1,098 s at 44b38d3).
 
 ## Release 7.0
 
