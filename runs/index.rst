@@ -4,6 +4,8 @@ Runs
 Each row is one run that decided something. Slack is at ss, 1.60 V, 100 C with
 maximum RC and 5% OCV unless the stage is routed, where the fast corner's hold
 is given too. A dash marks a figure that the stage does not produce.
+Releases and the closure runs between them are described in
+:doc:`releases`.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +160,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 61
      - 
      - 161,889
-   * - release 1.0, ``make signoff`` on a clean checkout (README, Release 1.0)
+   * - release 1.0, ``make signoff`` on a clean checkout (:doc:`releases`,
+       Release 1.0)
      - correlator
      - cafbb8f
      - GDS and sign-off, OPEN
@@ -168,7 +171,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 
      - 0
      - 164,049
-   * - release 1.0, ``make signoff`` on a clean checkout (README, Release 1.0)
+   * - release 1.0, ``make signoff`` on a clean checkout (:doc:`releases`,
+       Release 1.0)
      - pattern_finder
      - cafbb8f
      - GDS and sign-off, PASS
@@ -248,7 +252,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 188,488
-   * - release 2.0, ``make signoff`` from a clean checkout (README)
+   * - release 2.0, ``make signoff`` from a clean checkout
+       (:doc:`releases`)
      - correlator
      - 6ae6618
      - GDS and sign-off, FAIL (clocks, record; goals open)
@@ -258,7 +263,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 189,206
-   * - closure run 2, stage by stage from release 2.0's placed top (README)
+   * - closure run 2, stage by stage from release 2.0's placed top
+       (:doc:`releases`)
      - correlator
      - 70dbb5a
      - GDS and sign-off, FAIL (slack; lvs and levels without the partition's run)
@@ -280,7 +286,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 188,930
    * - run 3b, from run 3a's placed top, with ``--record``
-     (:doc:`correlator_repeatability`)
+       (:doc:`correlator_repeatability`)
      - correlator
      - 17cbccd
      - GDS and sign-off, FAIL only on lvs and levels (the partition's GDS
@@ -302,7 +308,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 
      - 
      - 
-   * - release 3.0, ``make signoff`` from a clean checkout (README,
+   * - release 3.0, ``make signoff`` from a clean checkout (:doc:`releases`,
        :doc:`correlator_eco`)
      - correlator
      - 72fe251
@@ -346,7 +352,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 
-   * - release 4.0, ``make signoff`` from a clean checkout (README,
+   * - release 4.0, ``make signoff`` from a clean checkout (:doc:`releases`,
        :doc:`correlator_eco`)
      - correlator
      - b31cf29
@@ -359,7 +365,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 188,912
    * - release 5.0 attempt, ``make signoff`` from a clean checkout of d4e371c,
-       moved to 09c2e97 before the ECO rounds (README,
+       moved to 09c2e97 before the ECO rounds (:doc:`releases`,
        :doc:`partition_clock_pin`, :doc:`correlator_eco`)
      - correlator
      - 09c2e97
@@ -417,7 +423,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 
      - 
    * - ``make signoff`` from a clean checkout of f73a3dc (release 4.0's flow
-       with the ECO fixes; README, :doc:`partition_clock_pin`)
+       with the ECO fixes; :doc:`releases`, :doc:`partition_clock_pin`)
      - correlator
      - f73a3dc
      - sign-off: 29 passed, record failed (1,294 excepted endpoints against
@@ -428,7 +434,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 188,700
-   * - ``make signoff`` from a clean checkout of 45bcac5 (README,
+   * - ``make signoff`` from a clean checkout of 45bcac5 (:doc:`releases`,
        :doc:`partition_clock_pin`); its figures recorded (fdf7d16)
      - correlator
      - 45bcac5
@@ -452,8 +458,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 
      - 
-   * - release 6.0, ``make signoff`` from a clean checkout of fdf7d16 (README,
-       :doc:`correlator_repeatability`)
+   * - release 6.0, ``make signoff`` from a clean checkout of fdf7d16
+       (:doc:`releases`, :doc:`correlator_repeatability`)
      - correlator
      - fdf7d16
      - sign-off: 28 passed, failed slack (-0.042 ns, one candidate endpoint)
@@ -466,7 +472,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 188,865
    * - no mirroring pass, global route setup margin 0.15 ns, from the run of
-       45bcac5's tree stage, scratch (README, Release 6.0)
+       45bcac5's tree stage, scratch (:doc:`releases`, Release 6.0)
      - correlator
      - b513843 and a margin of 0.15
      - detailed route; the margin is not in the flow
@@ -499,7 +505,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 0
      - 189,059
-   * - release 7.0, ``make signoff`` from a clean checkout of 0085d67 (README)
+   * - release 7.0, ``make signoff`` from a clean checkout of 0085d67
+       (:doc:`releases`)
      - correlator
      - 0085d67
      - sign-off: 29 passed, open goals and record (1,302 against 1,290, then
@@ -512,7 +519,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 189,392
    * - second build of 0085d67 from an empty ``build/``, beside release 7.0
-       (README, Release 7.0)
+       (:doc:`releases`, Release 7.0)
      - correlator
      - 0085d67
      - final database; every top database from the floorplan on the same
@@ -535,8 +542,8 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 
      - 
-   * - ``make signoff`` from a clean checkout of f867895 (README, Release
-       8.0)
+   * - ``make signoff`` from a clean checkout of f867895 (:doc:`releases`,
+       Release 8.0)
      - correlator
      - f867895
      - sign-off: 29 passed, failed only the record (1,288 against 1,302),
@@ -549,7 +556,7 @@ is given too. A dash marks a figure that the stage does not produce.
      - 0
      - 189,991
    * - release 8.0, ``make signoff`` from a clean checkout of 155e425
-       (README)
+       (:doc:`releases`)
      - correlator
      - 155e425
      - sign-off: 30 passed, open goals, record passed;
