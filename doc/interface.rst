@@ -542,6 +542,12 @@ Each register is 32 bits wide, and unlisted bits read zero.
      - 5:4
      - ``stretch``, crossings minus one
      - 3
+   * - 
+     - 
+     - 
+     - 12:8
+     - ``board_enable``, one bit per front-end board
+     - 0x1F
    * - 0x08
      - ``WINDOW``
      - RW
@@ -608,7 +614,7 @@ Access rules:
 * A write to ``TRIGGER`` or ``READOUT`` whose result, after the byte strobes
   are applied, holds an illegal value (``threshold`` 0 or 7, ``latency``
   below 16, ``record_window`` 0) answers SLVERR and leaves the whole register
-  unchanged.
+  unchanged. For ``TRIGGER`` that includes ``board_enable``.
 * Writing 1 to ``STATUS`` bit 0 clears ``phase_error``. Writing 1 to bit 1
   clears ``overflow`` and ``dropped``. An event in the same cycle as the clear
   wins, so the flag stays set.
@@ -631,6 +637,76 @@ registers, so no path runs from an AXI input pin to an output pin. The
 response follows in the cycle after the handshake and holds until it is
 taken.
 
+Board mask
+~~~~~~~~~~
+
+From release 9.0 (the board mask ECO) on, ``TRIGGER`` bits 12:8 hold
+``board_enable``, which lets us keep a noisy front-end board or link out of
+the trigger without touching the others. While bit ``b`` is 0, the 96 bits of
+board ``b`` in each beat are taken as zero at the top's hit registers. The
+trigger then sees that board's half-strips as empty in all six layers, so the
+board gives no candidates, no overlap hits into a neighbouring slice and no
+dead-time flags across a slice edge. The mask sits in the first register
+stage, so the latency stays at 13 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - board
+     - half-strips
+     - ``hit_data`` bits, both beats
+     - slices fed
+   * - 0
+     - 0 to 31
+     - 95:0
+     - 0
+   * - 1
+     - 32 to 63
+     - 191:96
+     - 0 and 1
+   * - 2
+     - 64 to 95
+     - 287:192
+     - 1 and 2
+   * - 3
+     - 96 to 127
+     - 383:288
+     - 2 and 3
+   * - 4
+     - 128 to 159
+     - 479:384
+     - 3
+
+The mask is held for a whole crossing. Each crossing uses the value that
+``board_enable`` has in the cycle before its beat 0 is at the pins (the cycle
+of the previous crossing's beat 1), and it uses that value for both beats. A
+write never applies to one beat of a crossing alone.
+
+A write changes the field at the ``axi_clk`` edge that ends its handshake
+cycle. The first crossing to use the new value is the first one whose beat 0
+is at the pins at least one full ``clk`` cycle after that edge. Because the
+lock fixes where the crossings fall within ``axi_clk``, there are two cases:
+
+* When the handshake edge ends the cycle of beat 1 of crossing ``N``, crossing
+  ``N + 1`` still uses the old value (its beat 0 comes right after the edge),
+  and the new value applies from crossing ``N + 2``.
+* When the handshake edge ends the cycle of beat 0 of crossing ``N``, crossing
+  ``N`` keeps the old value for both beats and the new value applies from
+  crossing ``N + 1``.
+
+Before the lock the held value follows the field, so crossing 0 uses the value
+from the cycle before its ``hit_first``.
+
+A write of byte 1 alone (``s_axi_wstrb`` 0b0010) keeps the threshold in force,
+which is always legal, so it is always taken and changes ``board_enable``
+only. A write whose threshold after the byte strobes is 0 or 7 answers SLVERR
+and leaves ``board_enable`` as it was, even when byte 1 was written too.
+
+A control reset alone returns ``board_enable`` to 0x1F at the edge where its
+synchronized reset asserts, and the crossings take it from there as they would
+take a write at that edge. A core reset alone leaves the field as written, and
+the mask acts on crossing 0 after the lock and on every crossing after it.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -647,6 +723,9 @@ Requests that meet
        at the pins before the write handshake used the old one. A crossing
        that is in the pipeline during the write may see either value at each
        unit, because each unit reads the register as the crossing passes it
+   * - a write to ``board_enable`` while crossings are in flight
+     - it applies from one crossing boundary on, to both beats, as given
+       under Board mask
    * - a ``STATUS`` clear in the same cycle as a new event
      - the event wins
    * - ``l1a`` during a core reset

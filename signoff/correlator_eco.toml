@@ -78,3 +78,35 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "the registers are word-aligned and no writable field lies above bit 14, so the low address bits, the upper data bits and their strobes are not read (Correlator interface, Control registers)"
 
+
+# The edit starts from release 8.0's final database. Ports, pins, the outline, every start cell's
+# place and the clock tree stay as they are; the new flops join the clock tree's leaves.
+[frozen]
+start = "build/correlator/9_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_control/board_enable_flop_*", "u_hit_input/board_hold_flop_*"]
+reason = "the ten flops that the edit adds (five for board_enable, five for the crossing hold) are new sinks on existing clock leaves"
+
+# Bounds from the patch's synthesized size (Correlator plan, Board mask ECO): the patched RTL gives
+# 569 more cells (hit_input 550, control_registers 19).
+[[goal]]
+figure = "cells_added"
+max = 626
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2276
+
+# a mask bit stuck in the patched RTL must fail the bench
+[[fault]]
+name = "stuck_mask"
+build = "make eco-sources && sh eco/faults/stuck_mask.sh"
+fails = "bench"
