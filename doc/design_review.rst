@@ -3,7 +3,10 @@ Correlator design review
 
 This table keeps the faults found by working concrete cases through the plan.
 R1 to R14 were found in the first plan, S1 to S5 in the plan as revised, and
-I1 to I7 during the implementation. Each row gives the failing case, its
+I1 to I7 during the implementation. E1 to E6 were found while the board mask
+ECO was planned, and E7 to E17 in the review of the changed plan, which was
+held as the first plan's was: one reviewer, given only the requirements and
+the plan with its new sections (Board mask ECO, Area after release 8.0). Each row gives the failing case, its
 severity, the fix now in Correlator plan and Correlator interface, and the
 testbench run or implementation check that covers it.
 
@@ -250,3 +253,148 @@ testbench run or implementation check that covers it.
      - ``fetch_remaining`` is reset with the rest of the sequencer's control
        state.
      - the four-state run with readout traffic
+   * - E1. A masked slice still sets dead time in its neighbours
+     - With ``u_slice1`` masked at the merge only, its noisy key 0 still sent
+       ``dead_west_out`` into ``u_slice0`` and killed a real track at
+       half-strip 39, and a model patched to the same rule would agree.
+     - serious
+     - The mask acts on the hits at the pin registers, so a masked board gives
+       no candidates, overlap or dead-time flags (Correlator plan, Board mask
+       ECO).
+     - ``mask_edges`` (chained after ``ranking``): a masked board full of
+       noise beside tracks on the nearest live keys on both sides
+   * - E2. One slice bit does not cover one board
+     - Board 2 (half-strips 64 to 95) feeds ``u_slice1`` and ``u_slice2``, so
+       a slice mask leaves a noisy board half live for boards 1 to 3.
+     - serious
+     - ``board_enable`` in ``TRIGGER`` bits 12:8 zeroes a board's 96 bits of
+       each beat at the top's hit registers (Correlator interface, Board
+       mask).
+     - ``mask_boards`` (chained after ``tracks``): each board masked alone in
+       traffic, then all five, against the patched model
+   * - E3. Copying the merge's fan-in cone would reopen the worst setup path
+     - The merged registers' cone is the whole merge back to the partition
+       candidate pins (+0.084 ns in release 8.0), and legalizing a large cone
+       among locked cells once moved a repeater 202 um on this database.
+     - serious
+     - The ECO is a netlist edit of the new register bits, the hold flops,
+       one gate per hit register and the mask buffers, with cells removed and
+       moved bounded at 0 and equivalence against the patched RTL.
+     - the ECO's sign-off (``equiv``, ``rtl``, ``frozen``, ``slack``,
+       ``goals``)
+   * - E4. New flops would be left out of scan
+     - Plain flops from synthesis escape the chain check and leave X in
+       capture.
+     - moderate
+     - The ten new flops are scan flops stitched into the chains of their own
+       clocks, ahead of their nearest neighbour.
+     - the scan shift simulation through every chain of the ECO's database
+   * - E5. A mask change could split a crossing
+     - A write landing between beat 0 and beat 1 would mask one beat of a
+       crossing, so a six-layer track would arrive with three layers.
+     - serious
+     - The mask is held for a whole crossing and loads only at the edge after
+       a crossing's second beat.
+     - ``mask_phase`` (chained after ``phase``): writes at both crossing
+       phases, with a six-layer track in every crossing
+   * - E6. The ECO's repair would act on ``readout_ready``
+     - The flow's ECO rounds repair hold below their margin, and that path
+       (+0.009 ns at release 8.0's sign-off) is outside the edit.
+     - minor
+     - The ECO runs no timing repair. Its antenna repair acts only on nets
+       that its own route changed, and the path's figure comes from the
+       ECO's sign-off run.
+     - the ECO's sign-off (``slack`` at ff)
+   * - E7. Software that writes zeros to bits 12:8 masks every board
+     - A slow-control write of 0x0000_0043 to ``TRIGGER``, correct for
+       release 8.0, sets ``board_enable`` to 0 and silences all 960 hit bits
+       of each crossing.
+     - serious
+     - The field's sense and reset value are the specification's, so the
+       interface tells software to write bits 12:8 with the field or to
+       strobe byte 0 alone, and the integration notes list the change. Every
+       ``TRIGGER`` write of the patched testbench carries 0x1F.
+     - ``mask_register`` (a byte-0-only write keeps the field); every run of
+       the patched testbench
+   * - E8. Which crossing a new value reaches was ambiguous
+     - With beat 0 in the cycles that begin on an ``axi_clk`` edge, the
+       crossing whose beat 0 begins at the write's edge keeps the old value,
+       while "first beat after the change" reads as if it took the new one.
+     - moderate
+     - The plan and the interface give the rule in terms of the write's
+       handshake edge for both alignments, and say what a write that changes
+       the threshold and the mask together does.
+     - ``mask_phase`` at both alignments, against the model's rule
+   * - E9. Strobes, legality and a same-cycle read were not stated for the
+       field
+     - A byte-1 write with an illegal but unstrobed threshold, a write with an
+       illegal strobed threshold, and a read accepted in the cycle of a write.
+     - moderate
+     - The interface states all three: the first is legal and writes the
+       field, the second is refused as a whole with SLVERR, and the read
+       returns the old value.
+     - ``mask_register`` for the first two. The same-cycle read is not run for
+       ``TRIGGER``, so that part is open.
+   * - E10. "No candidates and no dead-time flags" was not exact
+     - A bent pattern keyed at half-strip 32 still reaches live hits at 27 to
+       31 of board 0, and hits that the stretch holds fade out over up to the
+       programmed stretch after the mask applies.
+     - minor
+     - The plan says that only the hits are masked and names both effects.
+     - ``mask_boards`` (no key more than 5 half-strips inside a masked
+       board), against the model
+   * - E11. The ECO cannot repair timing
+     - With no timing repair, a hold miss on a new scan net or a rerouted
+       neighbour at ff would stay.
+     - moderate
+     - No timing repair is run, so that ``readout_ready`` stays outside the
+       edit. The ECO's sign-off gives hold before and after at every corner.
+     - the ECO's sign-off (``slack``), and the run record Board mask ECO
+   * - E12. The new flops' clock source was not stated
+     - A neighbour behind a clock gate would give a new flop a clock that only
+       runs when that gate is open.
+     - moderate
+     - The stage checks that each neighbour's leaf reaches ``clk`` or
+       ``axi_clk`` through buffers alone, and stops otherwise.
+     - the ECO stage's check; gate-level simulation of the ECO's netlist
+   * - E13. The reset runs did not move a changing mask across a control
+       reset
+     - With ``board_enable`` at 0x1B, a control reset asserted in each of ten
+       cycles around a hold load must never split a crossing, and 0x1F must
+       apply from the next crossing boundary.
+     - moderate
+     - Open. ``mask_resets`` applies one control reset with board 3 masked
+       and one core reset alone. A sweep of the control reset over ten cycles
+       around a hold load was written, but its own expected boundary failed
+       at the first placement (450 errors), and the cause was not found in
+       time for this release, so it did not land.
+     - ``mask_resets`` (chained after ``axi_reset``), in part
+   * - E14. The scan change was not documented
+     - Two chains grow by five flops, and the chain table and the limit of
+       700 flops were not revisited.
+     - minor
+     - The integration notes give the new chain lengths, from the scan shift
+       simulation of the ECO's database.
+     - the scan shift simulation of the ECO's database
+   * - E15. The bound on nets rerouted did not follow from a count
+     - The edit changes about 1,060 nets by itself, and the bound of 2,276
+       came from a rate per synthesized cell.
+     - minor
+     - The plan gives the direct count and the router's allowance beside the
+       bound.
+     - the ECO's sign-off (``goals``)
+   * - E16. Routing margins of the new nets
+     - Channel 1-2 reaches 56 of its 64 signals, and the mask trunks run up to
+       1.1 mm along the south strip's densest cut.
+     - minor
+     - The routed check counts the channels on the ECO's database, and the
+       stage reports slew and capacitance on the extracted wires.
+     - the routed check of the ECO's database; the stage's electrical report
+   * - E17. The area estimate is not a run
+     - The microarchitecture change behind the die-area decision is sized from
+       track counts, and the plan used 2.4 and 2.45 tracks per um.
+     - minor
+     - The plan marks the figures as an estimate and says which track rate is
+       the routed top's. The three floorplan attempts behind the listed miss
+       were runs (release notes).
+     - none: an estimate

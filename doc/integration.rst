@@ -11,20 +11,52 @@ and east edges. Inside, four copies of the hardened partition ``pattern_finder``
 strip, and the four SRAMs sit in a row along the north. What the block does at
 its ports is specified in Correlator interface.
 
-Release 7.0 (README, commit 0085d67) is the last clean-checkout build; its
-top differs from closure run 2's from the clock tree on, and its sign-off and
-flat-timing figures are in the README and in the Limits below. The clock,
-budget and power tables below were not measured again on it. Unless a table
-says otherwise, the figures here come from closure run 2 (README): the
-routed top of commit
-70dbb5a, built stage by stage from the placed top of release 2.0, its sign-off
-run, whose figures were recorded in runs/signoff.csv at the time, and the own checks on the
-same layout. The partition inside it is release 2.0's, built by ``make
-signoff`` from a clean checkout of 6ae6618 and signed off there (PASS); it is
-the same partition as at the budget freeze (ea855f7). The top is not signed off: the sign-off run on this layout missed hold at ff
-by 0.006 ns on one input path, and its ``lvs`` and ``levels`` checks had no
-partition run in the same build folder (README, Closure run 2). Every open
-item is under Limits below.
+The views handed off are release 9.0's: release 8.0's routed top with the
+board mask ECO (Correlator plan, Board mask ECO), and release 8.0's partition,
+which the ECO does not touch. Unless a table says otherwise, the clock,
+budget and power tables below come from closure run 2 (70dbb5a, release notes),
+the routed top built stage by stage from release 2.0's placed top, and were not
+measured again on releases 7.0 to 9.0. Every open item is under Limits below.
+
+Changes in release 9.0
+----------------------
+
+``TRIGGER`` (0x04) gains ``board_enable`` in bits 12:8, one bit per
+front-end board, reset to 0x1F (Correlator interface, Board mask). A board
+whose bit is 0 has its 96 hit bits of each beat taken as zero at the hit
+registers, from a crossing boundary, so that a noisy board can be kept out
+without a new layout. Software that wrote ``TRIGGER`` as a whole word for
+release 8.0 must now write 0x1F (or the mask that it wants) into bits 12:8, or
+strobe byte 0 alone. A write of 0x0000_0043, correct for release 8.0, masks
+every board. Nothing else changes at the pins, and the latency stays at 13
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 9.0 against release 8.0
+     - to re-read
+   * - GDS and netlist (``correlator.gds``, ``correlator.v``)
+     - 585 cells added and 2,225 nets with new wires, no start cell moved or
+       removed
+     - yes, for chip DRC, LVS and gate-level simulation
+   * - Liberty and SPEF at ss, tt and ff
+     - new timing model and parasitics of the edited top
+     - yes, for chip timing
+   * - abstract (``correlator.lef``)
+     - the same pins and outline, written again from the edited database
+     - only to confirm it
+   * - SDC of each mode
+     - unchanged
+     - no
+   * - scan chains
+     - chain 17 (``clk``) 385 flops and chain 23 (``axi_clk``) 75, five more
+       each
+     - yes, for test patterns
+   * - partition views
+     - unchanged (release 8.0's)
+     - no
 
 Hand-off views
 --------------
@@ -395,9 +427,10 @@ reset synchronizers. ``scan_enable`` is high while the chains shift, and the
 clock gates pass the clock while it is high. The scan flops are muxed
 (``sky130_fd_sc_hd__sdfrtp`` and ``sdfxtp``), and the chains shift at 25 MHz
 (40 ns) on both clocks. The chain lengths below were traced and flushed in the
-scan shift simulation of the routed netlists, 949 shift cycles at 40 ns
-(release 2.0's run; the stream slice of 5c7d4a9 added 68 flops, spread over the
-top's ``clk`` chains).
+scan shift simulation of release 9.0's routed netlist (``make eco-scan-shift``
+on the recorded ECO run). The ECO's five hold flops join chain 17 ahead of a
+hit register, and its five ``board_enable`` flops join chain 23 ahead of a
+read data register.
 
 .. list-table::
    :header-rows: 1
@@ -410,16 +443,20 @@ top's ``clk`` chains).
      - ``clk``
      - 645 each
      - through the slices, four per slice (``u_slice0`` has 0 to 3)
-   * - 16 to 22
+   * - 16, 18 to 22
      - ``clk``
      - 380 each
      - top
+   * - 17
+     - ``clk``
+     - 385
+     - top, with the crossing hold
    * - 23
      - ``axi_clk``
-     - 70
+     - 75
      - top, control registers
 
-That is 13,050 scan flops in all. No chain mixes the two clocks or ends on a
+That is 13,060 scan flops in all. No chain mixes the two clocks or ends on a
 synchronizer's first stage.
 
 Power

@@ -494,11 +494,12 @@ corridors through the partition. Even then 2:1 and 44% cannot both hold with
 this macro row. Both stay open items.
 
 The partition channels carry all of the top's north-south traffic. A 40 um
-channel holds 86 met2 tracks at 0.46 um and 43 met4 tracks at 0.92 um, so the
-three channels have 387 vertical tracks, of which about 250 remain usable after
-the global router's usual layer adjustments. We plan only half of those, about
-130, for signals. The full record north and a full record read back south
-would need about 256 alone, which is why the record goes north in two 64-bit
+channel holds 86 met2 tracks at 0.46 um and 43 met4 tracks at 0.92 um, 129
+vertical tracks in all, and we plan half of them, 64 a channel, for signals.
+The three channels then take 192 signals on 387 vertical tracks, of which
+about 250 remain usable after the global router's usual layer adjustments.
+The full record north and a full record read back south would need about 256
+alone, which is why the record goes north in two 64-bit
 halves, the accept queue, read sequencer and word select sit in the band, and
 only the 32-bit stream with its valid, last and ready signals comes back. The
 configuration going south and the status coming north make up most of the
@@ -514,6 +515,32 @@ partition row's east end, each through a repeater placed in its new
 crossing. These paths had 3.6 ns or more of setup slack, which easily pays
 for a detour of up to about 1.2 mm. Release 8.0 routed 45, 51 and 44 nets
 through the three channels (run record Top-level channel traffic).
+
+Area after release 8.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 8.0's top misses its die-area goal by 17% (3,790,846 against
+3,251,000 um2), and its utilization and outline rows miss with it, while the
+partition is signed off and every other check of the top passes. At the routed
+width of 2,952.7 um the macro rows take 960.5 um of height, so the goal leaves
+140.5 um for the strips, about 344 routed tracks at 2.45 tracks per um. The
+routed top needs 413 tracks at the south strip's densest cut, 290 in the band
+and 110 in the north strip.
+
+We sized a microarchitecture change against those cuts. It keeps
+``control_registers`` in the north strip but moves the record and scan out of
+it, gives each SRAM its own write and read-capture registers with a single
+32-bit word passed along the band, and merges the candidates in two levels
+under channels 0-1 and 2-3. Counted cut by cut, the north strip stays at its
+40 um floor, the band falls to about 150 tracks (61 um for the word, half a
+record, the address, configuration, scan and clock) and the south strip to 330
+to 385 tracks (135 to 157 um). The two-level merge halves the 60 candidate
+wires but leaves the 178 nets of the merge and coincidence cluster. That gives
+236 to 258 um of strips and a die of 3.53 to 3.60 mm2, still 9 to 11% over the
+goal. These figures are an estimate from the track counts, not a run, and
+2.45 tracks per um is the routed top's figure (the floorplan is sized at 2.4). A denser partition or signal wiring on met5 would break other targets.
+We therefore change no RTL for area. The die-area goal stays a listed miss at
+release 8.0's figure with this cause, and so do utilization and outline.
 
 Partition port budgets
 ----------------------
@@ -798,3 +825,136 @@ SRAM pairs grew from 20 to 60 um, and 44 um higher because each strip is as
 high as its horizontal wiring needs (Correlator design review, I4). The top's own cells fill 19.1% of the area outside
 the macro rows, against the 44% target.
 
+
+Board mask ECO
+--------------
+
+A front-end board or its link can turn noisy in operation, and the trigger then
+needs a way to keep that board's hits out without a new layout. Release 9.0
+adds ``board_enable`` in ``TRIGGER`` bits 12:8 (Correlator interface, Control
+registers). While bit ``b`` is 0, the 96 bits of board ``b`` in each beat are
+taken as zero at the hit registers. Masking the hits rather than the slices
+matters because boards 1 to 3 each feed two slices, and because a masked board
+then gives no candidates, no overlap into its neighbour and no dead-time flags
+(Correlator design review, E1 and E2). The mask is held for a whole crossing,
+so a write never splits the two beats of one crossing (E5). Latency stays at
+13 cycles.
+
+Release 8.0 stays buildable as it was. Its RTL, testbench, reference model,
+constraints and flow scripts are unchanged, and ``eco/`` holds the change to
+the RTL, model and testbench as patches that ``make`` applies to copies in
+``build/eco/src``. The layout change is a netlist edit on release 8.0's final
+top database (``flow/eco/eco.tcl``), proved equal to the patched RTL after
+synthesis by the sign-off's equivalence check. Copying the fan-in cones of the
+changed registers from a new synthesis was ruled out, because those cones
+reach back through the merge to release 8.0's worst setup path (E3).
+
+Cells
+~~~~~
+
+The edit adds these cells. Every start cell keeps its place, and the new cells
+are legalized around them with the start cells locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - placed
+   * - ``board_enable`` register
+     - 5 ``sdfrtp_1``, 5 ``inv_2``, 5 ``mux2i_1``
+     - north strip, beside the ``s_axi_rdata`` registers
+   * - write enable (legal ``TRIGGER`` write, byte 1)
+     - 10 gates
+     - north strip
+   * - read-back into ``s_axi_rdata[12:8]``
+     - 3 gates and 5 ``a21o_1``
+     - north strip
+   * - repeaters to the south strip
+     - 10 ``buf_8``
+     - north of the SRAM row's middle gap, and at the south mouth of
+       channel 1-2
+   * - crossing hold
+     - 5 ``sdfxtp_1``, 5 ``mux2_1``, ``inv_1`` and ``mux2_2`` for the load
+     - south strip, beside the phase register ``locked``
+   * - mask gates
+     - 480 ``and2_1``
+     - beside each hit register
+   * - mask buffers
+     - 10 ``buf_8`` and 40 ``buf_4``
+     - a root beside the hold, a trunk at the centre of the board's hit
+       registers, and a leaf for each group of twelve registers
+
+That is 585 cells. The control logic takes 33 of them against 19 in
+synthesis, because synthesis shares the existing write decode, whose inner nets
+the netlist does not name, while the edit decodes the write from the ports and
+registers. The register holds ``board_enable`` inverted, as synthesis
+keeps every register that resets to 1, so that the control reset's
+``RESET_B`` sets it to 0x1F. The read-back ORs the field into the D input of
+``s_axi_rdata[12:8]`` when a ``TRIGGER`` read is accepted, which is exact
+because release 8.0's ``TRIGGER`` image is zero in those bits.
+
+The hold loads ``board_enable`` at the clock edge that ends the cycle in which
+the pins carry a crossing's second beat. Once the phase is locked that is the
+cycle with ``crossing_start`` high, since ``crossing_start`` is high while the
+pin registers hold beat 0. Before the lock the hold follows the field in every
+cycle except the one in which the ``hit_first`` pin (not its register) starts
+the first crossing. The field's register changes at the ``axi_clk`` edge that
+ends the write's handshake cycle, and the hold samples the old value at that
+same edge. A new value therefore applies from the first crossing whose beat 0
+is at the pins in a cycle that begins after that edge. With beat 0 in the cycles
+that begin on an ``axi_clk`` edge, the crossing whose beat 0 begins at the
+write's edge keeps the old value and the next one takes the new value. With
+beat 0 in the other cycles, the crossing whose beat 0 begins one ``clk`` cycle
+after the write's edge takes the new value. A write that changes the threshold
+and the mask together changes the threshold for the crossings already in the
+pipeline, as before, and the mask from the next crossing boundary.
+
+Only the hits are masked. Candidates near a board's edge can still be keyed
+inside a masked board, because a bent pattern at half-strip 32 reaches live
+hits at half-strips 27 to 31 of board 0. Hits that the stretch already holds
+also fade out over up to the programmed stretch after the mask applies.
+
+Nets and timing
+~~~~~~~~~~~~~~~
+
+Each bit of the field runs from the north strip down the SRAM row's middle gap
+and through channel 1-2 to the hold in the south strip, so channel 1-2 carries
+about 51 + 5 of its 64 signals. The repeater north of the gap and the one at the
+channel's south mouth fix that route, so that the router cannot send the bits
+round another channel. We leave the band between them without a repeater,
+because one placed there puts its pins among the readout's wires, which the
+detailed router then has to move (run record Board mask ECO). The path is an ``axi_clk`` to ``clk`` path of one
+``clk`` period, like every other configuration field.
+
+Each hold drives 96 mask gates through a root, a trunk and eight leaves.
+Board 0's trunk is the farthest, about 1.1 mm from the hold. This is a ``clk``
+to ``clk`` path of a full period. The gate adds about 0.2 ns to the hit input
+path, which has about 6.5 ns left after the 5.6 ns input budget, and it adds
+delay to that path's hold margin too. All new paths are ordinary synchronous
+paths, and none has an exception.
+
+The five ``board_enable`` flops join the ``axi_clk`` chain ahead of the
+nearest control register, and the five hold flops join the ``clk`` chain that
+passes through the hit registers, ahead of the nearest one. Each new flop takes
+its clock from the leaf that clocks that neighbour, and the stage checks that
+this leaf reaches its clock pin through buffers alone, with no clock gate.
+
+The stage runs no timing repair (E6), so the hold margin on ``readout_ready``
+(+0.009 ns at release 8.0's sign-off) is outside the edit. Its antenna rounds
+act only on nets whose wires its own route changed, which are the edit's nets
+and the neighbours that the detailed router moved to clear its shorts, and it
+stops on an antenna violation anywhere else.
+
+Bounds
+~~~~~~
+
+The ECO's own sign-off configuration bounds the edit before it is run. The
+patched RTL synthesizes to 569 more cells than release 8.0's (550 in
+``hit_input``, 19 in ``control_registers``). The layout replaces synthesis's
+52 fanout buffers with its own tree and adds the route repeaters, so we allow
+10% more, 626 cells added. No cell may be removed or moved. The edit itself changes about 1,060 nets:
+the 480 hit pin nets, the 480 gate outputs, 50 nets of the mask trees, 15
+segments of the field's route and a few load, scan and read-back nets. We bound
+nets rerouted at 4 x 569 = 2,276, which leaves about as many again for nets that
+the detailed router rips up beside them.

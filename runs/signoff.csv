@@ -14,6 +14,21 @@ correlator,setup_slack_ns,0.083755
 correlator,synth_cells,8396
 correlator,timed_endpoints,13990
 correlator,wire_length_um,1.55534e+06
+correlator_eco,bench_cycles_per_crossing,2
+correlator_eco,bench_latency_cycles,13
+correlator_eco,cell_area_um2,194353
+correlator_eco,core_area_um2,3.79085e+06
+correlator_eco,die_area_um2,3.79085e+06
+correlator_eco,excepted_endpoints,1304
+correlator_eco,exceptions,8
+correlator_eco,hold_slack_ns,0.007366
+correlator_eco,max_delays_ns,12.475
+correlator_eco,period_ns,12.475
+correlator_eco,power_mw,120.958
+correlator_eco,setup_slack_ns,0.072939
+correlator_eco,synth_cells,8874
+correlator_eco,timed_endpoints,14043
+correlator_eco,wire_length_um,1.58592e+06
 pattern_finder,bench_cycles_per_crossing,2
 pattern_finder,bench_latency_cycles,13
 pattern_finder,cell_area_um2,177054

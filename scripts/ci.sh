@@ -34,11 +34,22 @@ flow_lane() {
     step pattern_finder_views make pattern_finder-views
     step correlator_synth make correlator-synth sram-views
     step correlator_early signoff run signoff/correlator.toml --early build/correlator/1_synth.v --out $out/signoff_correlator_early
+    step eco_synth make eco-synth
+    step eco_early signoff run signoff/correlator_eco.toml --early build/eco/1_synth.v --out $out/signoff_eco_early
     step floorplan_check make correlator-check $placed_views
     step floorplan_check_negative make correlator-check-negative $placed_views
 }
 
-step correlator_function signoff run signoff/correlator.toml -j 8 --only lock,design,bench,coverage,mutants --out $out/signoff_correlator_function &
+# The patched copies first, which both of the lanes below read
+step eco_sources make eco-sources
+
+# Release 8.0's top keeps its RTL and bench under the lock, so its coverage and mutants, which only
+# those files decide, run in make signoff; the board mask ECO's patched copies get the full set here.
+correlator_lane() {
+    step correlator_function signoff run signoff/correlator.toml -j 8 --only lock,design,bench --out $out/signoff_correlator_function
+    step eco_function signoff run signoff/correlator_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out $out/signoff_eco_function
+}
+correlator_lane &
 correlator_pid=$!
 step pattern_finder_function signoff run signoff/pattern_finder.toml -j 6 --only lock,design,bench,coverage,mutants --out $out/signoff_pattern_finder_function &
 partition_pid=$!
@@ -51,4 +62,4 @@ failed=$(grep -c '^FAIL' "$results")
 echo
 [ "$failed" -gt 0 ] && echo "failed: $(grep '^FAIL' "$results" | awk '{print $2}' | xargs)"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 9 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

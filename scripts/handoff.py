@@ -21,23 +21,24 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], check=True, capture_output=True, text=True).stdout.rstrip("\n")
 
 
-def level_sources(level):
+def level_sources(level, eco):
     partition = ["flow/pattern_finder", "flow/pattern_finder/rtl.f", "constraints/pattern_finder.flow.sdc",
                  "constraints/pattern_finder.func.sdc"]
     partition += [line.strip() for line in open("flow/pattern_finder/rtl.f") if line.strip()]
     common = [os.path.join("flow/common", name) for name in sorted(os.listdir("flow/common")) if name.endswith(".tcl")]
     if level == "pattern_finder":
         return common + partition
-    return common + partition + ["flow/correlator", "rtl", "constraints/correlator.flow.sdc",
-                                 "constraints/correlator.func.sdc", "scripts/sram_lib.sh", "scripts/sram_lef.sh"]
+    top = ["flow/correlator", "rtl", "constraints/correlator.flow.sdc", "constraints/correlator.func.sdc",
+           "scripts/sram_lib.sh", "scripts/sram_lef.sh"]
+    return common + partition + top + (["eco", "flow/eco"] if eco else [])
 
 
-def planned_files(build, level):
-    final = os.path.join(build, level, "final")
+def planned_files(folder, level):
+    final = os.path.join(folder, "final")
     files = {
-        f"{level}/{level}.gds": os.path.join(build, level, "9_final.gds"),
+        f"{level}/{level}.gds": os.path.join(folder, "9_final.gds"),
         f"{level}/{level}.lef": os.path.join(final, f"{level}.lef"),
-        f"{level}/{level}.v": os.path.join(build, level, "9_final.v"),
+        f"{level}/{level}.v": os.path.join(folder, "9_final.v"),
     }
     for corner in CORNERS:
         files[f"{level}/{level}_{corner}.lib"] = os.path.join(final, f"{level}_{corner}.lib")
@@ -109,22 +110,30 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--record", default="runs/partition_budgets_second.rst")
+    # the board mask ECO's build and sign-off in place of release 8.0's top
+    parser.add_argument("--top", help="the top's build folder (default: BUILD/correlator)")
+    parser.add_argument("--top-signoff", default="correlator", help="the top's sign-off configuration name")
     options = parser.parse_args()
+    folders = {level: os.path.join(options.build, level) for level in LEVELS}
+    if options.top:
+        folders["correlator"] = options.top.rstrip("/")
+    signoff_names = {"correlator": options.top_signoff, "pattern_finder": "pattern_finder"}
+    eco = options.top_signoff != "correlator"
 
     # files and their checks
     paths = {}
     for level in LEVELS:
-        paths.update(planned_files(options.build, level))
+        paths.update(planned_files(folders[level], level))
     paths[os.path.basename(options.record)] = options.record
 
     missing = [path for path in paths.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     problems = [f"{path}: missing or empty" for path in missing]
     if not missing:
         for level in LEVELS:
-            database = os.path.join(options.build, level, "9_final.odb")
-            def_file = os.path.join(options.build, level, "9_final.def")
+            database = os.path.join(folders[level], "9_final.odb")
+            def_file = os.path.join(folders[level], "9_final.def")
             for name, path in paths.items():
-                if not path.startswith(os.path.join(options.build, level) + os.sep):
+                if not path.startswith(folders[level] + os.sep):
                     continue
                 reference = def_file if path.endswith(".gds") else database
                 if not os.path.isfile(reference):
@@ -151,12 +160,12 @@ def main():
                       for path in dirty_paths for source in sources)
         return commit + ("+dirty" if changed else "")
 
-    level_commits = {level: commit_of(level_sources(level)) for level in LEVELS}
+    level_commits = {level: commit_of(level_sources(level, eco)) for level in LEVELS}
 
     signed = {}
     verdicts = {}
     for level in LEVELS:
-        report = os.path.join(options.build, "signoff", level, "report.json")
+        report = os.path.join(options.build, "signoff", signoff_names[level], "report.json")
         if not os.path.isfile(report):
             verdicts[level] = "no report"
             continue
@@ -175,7 +184,7 @@ def main():
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copyfile(source, target)
         digest = sha256(target)
-        if source.startswith(options.build + os.sep):
+        if any(source.startswith(folder + os.sep) for folder in folders.values()):
             commit = level_commits[name.split("/")[0]]
         else:
             commit = commit_of([source])
@@ -191,13 +200,16 @@ def main():
 
     made = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     with open(os.path.join(staging, "MANIFEST"), "w") as manifest:
-        manifest.write("Hand-off views of correlator and pattern_finder, written by make handoff\n\n")
+        manifest.write("Hand-off views of correlator and pattern_finder, written by make handoff\n")
+        if eco:
+            manifest.write(f"correlator is the board mask ECO on release 8.0's routed top ({folders['correlator']})\n")
+        manifest.write("\n")
         manifest.write(f"tree      {head}, {'dirty' if dirty else 'clean'}\n")
         for line in dirty:
             manifest.write(f"          {line}\n")
         manifest.write(f"made      {made}\n")
         for level in LEVELS:
-            manifest.write(f"sign-off  {level} {verdicts[level]}\n")
+            manifest.write(f"sign-off  {signoff_names[level]} {verdicts[level]}\n")
         manifest.write("\nA build file's commit is the last one that changed its level's flow, RTL or constraints;\n"
                        "the flow's stamps follow content, so the file is current for every commit since.\n"
                        "sign-off: same or DIFFERS from the checksum that the sign-off run recorded, - if it read no such file.\n\n")

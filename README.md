@@ -27,13 +27,19 @@ buffers, diodes and the clock tree (red).
 
 ## Status
 
-Release 9.0, the board mask ECO on release 8.0's routed top, is in progress.
-Its status will be filled in from its sign-off run. Earlier releases and the
-closure runs between them are in the release notes (`runs/releases.rst`).
+Release 9.0 is the board mask ECO on release 8.0's routed top: `TRIGGER` bits
+12:8 (`board_enable`) mask a front-end board's hits at the hit registers
+(Correlator interface, Board mask). The partition and release 8.0's top are
+unchanged. Earlier releases and the closure runs between them are in the
+release notes (`runs/releases.rst`).
 
 ### Release 9.0
 
-Release 9.0 has not been signed off yet.
+The ECO's sign-off run on its recorded build (9df09bc on release 8.0's build
+of 155e425) ended `SIGNOFF OPEN correlator_eco (not signed off): 31 passed;
+open: goals`, open on the die-area goal alone, which the ECO keeps at release
+8.0's figure. `make signoff` of the release commit from a clean checkout is
+the release run, and its result will stand here.
 
 ### Release 8.0
 
@@ -130,8 +136,10 @@ its inputs changes.
     make correlator-finish          # top level: synthesis to GDS, on the partition's views
     make correlator-views-final     # the top's hand-off views
     make correlator-check           # floorplan and scan targets of both placed levels
-    make signoff                    # all of the above, both sign-off runs and the own checks
-    make handoff                    # after make signoff: both levels' hand-off views and a manifest in build/handoff
+    make eco-finish                 # the board mask ECO on the top's final database, to GDS
+    make eco-views-final            # the ECO's hand-off views
+    make signoff                    # all of the above, the three sign-off runs and the own checks
+    make handoff                    # after make signoff: the ECO's and the partition's views and a manifest in build/handoff
 
 The top's stages after placement are these:
 
@@ -144,6 +152,16 @@ The top's stages after placement are these:
 | `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires, about half an hour: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns by cell sizing and pin swaps, each with an incremental route (run record Top-level ECO) |
 | `9_final` | fill and GDS |
 
+The board mask ECO (release 9.0) is built from release 8.0's top without
+changing any of its files (Correlator plan, Board mask ECO):
+
+| step | work |
+|---|---|
+| `eco-sources` | copies `rtl/`, `model/` and `tb/` to `build/eco/src` and applies `eco/*.patch` |
+| `eco-synth` | synthesizes the patched RTL with the top's own steps (`flow/eco/synth.tcl`), the reference for equivalence |
+| `build/eco/8_eco.odb` | the netlist edit on `build/correlator/9_final.odb`, with every start cell locked, an incremental route and antenna repair on the nets that the route changed (`flow/eco/eco.tcl`), about 17 minutes |
+| `eco-finish`, `eco-views-final` | fill, GDS and hand-off views from the top's own scripts, run in `build/eco/root`, where `build/correlator` is the ECO's build |
+
 The hand-off views of each level are the GDS (`build/LEVEL/9_final.gds`), the
 netlist (`9_final.v`), and in `build/LEVEL/final/` the abstract, the Liberty and
 SPEF at ss, tt and ff, and the SDC that the Liberty was written from. `make
@@ -154,7 +172,10 @@ commit of each file (Correlator integration notes, Hand-off views).
 `make signoff` runs `scripts/signoff.sh`. It builds the partition to GDS and
 its views, then the top with `signoff run` on the partition beside it, then
 runs `signoff run` on the top (its `levels` check reads the partition's run)
-with the project's own checks beside it, each with its negative case. Each
+with the project's own checks beside it, each with its negative case. Beside
+those it builds the ECO and runs `signoff run signoff/correlator_eco.toml`
+with the own checks on the ECO's database (`make eco-scan-shift` and so on,
+each in its own folder under `build/eco`). Each
 step's log and exit status are in `build/signoff_steps/`. The sign-off
 command is the project's sign-off, and only its verdict `SIGNOFF PASS` signs a
 level off. `runs/signoff.csv` is written by `signoff run ... --record` and
@@ -174,14 +195,18 @@ The test command is
 
     make ci
 
-It runs three lanes side by side: the sign-off command's `lock`, `design`,
-`bench`, `coverage` and `mutants` checks of the top, the same checks of the
-partition, and the flow. The flow lane takes the partition through placement
+It makes the ECO's patched copies, then runs three lanes side by side. The
+first runs the sign-off command's `lock`, `design` and `bench` checks of
+release 8.0's top, then `lock`, `design`, `bench`, `coverage` and `mutants` of
+the ECO on the patched copies. Release 8.0's RTL and bench are held by the
+lock, so its own coverage and mutants, which only those files decide, are left
+to `make signoff`. The second lane runs all five checks of the partition, and
+the third the flow. The flow lane takes the partition through placement
 with its own checks (unconstrained endpoints, unmatched constraints, illegal
 placement, unconnected supplies) and runs `signoff run --early` on it. It
 writes the placed partition's abstract and Liberty (`make
 pattern_finder-views`, one corner a session), runs `signoff run --early` on
-the top's synthesized netlist, and takes the top through placement on those
+the top's synthesized netlist and on the ECO's, and takes the top through placement on those
 placed views for the floorplan check and its negative case:
 
     make correlator-check PARTITION_VIEWS=build/pattern_finder \
