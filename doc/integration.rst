@@ -61,7 +61,8 @@ cycles.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels into ``build/handoff`` and
+``make handoff`` collects the views of both levels into ``build/handoff``,
+the top's from the board mask ECO's build (``build/eco``), and
 writes ``MANIFEST`` there with each file's sha256, size and the commit it was
 built from, whether the working tree was clean, and whether each file is the
 one that the sign-off run read. It goes through the flow's own rules, which
@@ -625,14 +626,23 @@ below with its figure and run.
      - figure
      - run
    * - top utilization
-     - 21.8% of the area outside the macro rows, against 44%
-     - release 8.0, routed check
+     - 22.3% of the area outside the macro rows, against 44%
+     - release 9.0, routed check (21.8% in release 8.0)
    * - outline
      - 2,952.7 x 1,283.8 um, 2.30:1 against about 2:1
      - Top-level first route, 66f3c20 (unchanged since)
    * - die area
      - 3,790,846 um2 against at most 3,251,000 um2
-     - release 8.0 sign-off
+     - release 8.0 sign-off, kept by the board mask ECO
+
+The board mask ECO's sign-off on its recorded build passed every check but
+the die-area goal (31 passed): setup +0.073 ns (``u_slice3`` into the
+candidate merge, ``func`` at ss) and hold +0.007 ns (``readout_ready`` into the
+stream slice at ff), with equivalence to the patched RTL and no start cell
+moved or removed (run record Board mask ECO). Its flat timing met setup and
+hold in both modes (setup +0.214 ns in ``func`` at ss, hold +0.008 ns at ff),
+and its partition channels carry 45, 55 and 44 signal nets. The ``readout_ready``
+figure is the one that the chip must watch, as in release 8.0.
 
 Release 8.0's top sign-off passed every check but the die-area goal (30
 passed, the record included): setup +0.084 ns and hold +0.009 ns, at every

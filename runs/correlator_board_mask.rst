@@ -80,3 +80,99 @@ test pins held at 0 for setup. The stage's lines of the recorded run::
     eco: 0 slew and 0 capacitance pins
 
 The 661 cells are the 585 of the edit and 76 antenna diodes.
+
+Sign-off
+--------
+
+``signoff run signoff/correlator_eco.toml --record`` on the recorded build
+ended ``SIGNOFF OPEN correlator_eco (not signed off): 31 passed; open:
+goals``. The one open item is the die-area goal, which the ECO keeps at
+release 8.0's figure (``correlator_eco:goals:die_area_um2`` in
+``signoff/pending``). Equivalence proved the edited netlist equal to the
+patched RTL's synthesis, the ``frozen`` check found no change to ports, pins,
+outline, placement or the clock tree beyond the ten new flops, and the goals
+on the edit read::
+
+    figures: cells_added=585 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2225
+    pass cells_added: 585 (at most 626)
+    pass nets_rerouted: 2225 (at most 2276)
+
+The fault that sticks bit 2 of the hold failed the bench, as it must.
+
+.. list-table:: Release 8.0's top and the ECO, from their sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - release 8.0 (155e425)
+     - ECO (9df09bc)
+   * - setup, ``func`` at ss (``u_slice3`` into ``u_candidate_merge/_1508_``)
+     - +0.084 ns
+     - +0.073 ns
+   * - setup, ``shift`` at ss
+     - +1.669 ns
+     - +1.631 ns
+   * - hold at ff (``readout_ready`` into ``u_stream_slice/_268_``)
+     - +0.009 ns
+     - +0.007 ns
+   * - hold at tt
+     - +0.083 ns
+     - +0.080 ns
+   * - power on the workload
+     - 120.87 mW
+     - 120.96 mW
+   * - static IR drop
+     - 0.283%
+     - 0.283%
+   * - cell area, placed cells
+     - 189,991 um2, 16,407
+     - 194,353 um2, 17,068
+   * - synthesized cells, registers
+     - 8,396, 2,730
+     - 8,874, 2,740
+   * - wire length
+     - 1,555,339 um
+     - 1,585,919 um
+   * - coverage (lines, branches), mutants (all, control)
+     - 99.7%, 99.6%, 30 of 30, 20 of 20
+     - 99.7%, 99.6%, 30 of 30, 20 of 20
+
+Both slack changes come from paths that the edit does not contain. Input
+delays count from the mean clock arrival of the top's registers, which the
+five new ``clk`` flops move, and the rerouted neighbours change some wires'
+parasitics. The ECO runs no timing repair, so the hold figure on
+``readout_ready`` stands as the sign-off measured it (Correlator plan, Board
+mask ECO).
+
+The own checks on the ECO's database (``make eco-scan-shift`` and the others)
+all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - 24 chains flushed; chain 17 has 385 flops and chain 23 has 75
+   * - four-state
+     - 9 of 9 control outputs known after reset
+   * - flat timing
+     - setup ``func`` ss +0.214 ns (+0.231 in release 8.0), ``shift`` ss
+       +1.525 ns, hold at ff +0.008 ns, every partition port met
+   * - IR drop (vectorless power)
+     - ``VPWR`` 0.482%, ``VGND`` 0.486%
+   * - routed check
+     - channels 45, 55 and 44 signal nets against 64 (45, 51 and 44 in
+       release 8.0); 22.3% utilization outside the macro rows
+
+The stage's antenna guard rests on ``flow/eco/rerouted.py``. Given a copy of
+release 8.0's DEF with one met2 segment of ``crossing[1]`` moved by one track,
+it named that net and no other, as it must (run by hand, not scripted).
+
+Not checked here:
+
+* The reset sweep and the same-cycle ``TRIGGER`` read of findings E13 and E9
+  (Correlator design review) did not land.
+* The stage's check that a new flop's clock leaf is ungated (E12) has not been
+  seen to fail on a bad input.
+* The nets rerouted figure (2,225) is 51 under its bound, so a later edit of
+  this size has little room left.

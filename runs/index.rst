@@ -568,3 +568,16 @@ Releases and the closure runs between them are described in
      - 0
      - 0
      - 189,991
+   * - board mask ECO on release 8.0's build, recorded
+       (:doc:`correlator_board_mask`)
+     - correlator
+     - 9df09bc
+     - ECO sign-off: 31 passed, open goals (die area); 585 cells added,
+       2,225 nets rerouted; flat setup +0.214 ns, hold +0.008 ns;
+       channels 45 / 55 / 44
+     - +0.073
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 194,353

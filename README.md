@@ -72,7 +72,7 @@ same floorplan:
 | row | measured | target | reason |
 |---|---|---|---|
 | `correlator:goals:die_area_um2` | 3,790,846 um2 (2,952.7 x 1,283.8 um), release 8.0 | at most 3,251,000 um2 | the strips are sized for their horizontal wiring |
-| `top_utilization` | 21.8% of the area outside the macro rows, release 8.0 routed-check | 44% | the strips are as high as their horizontal wiring needs, which global route showed is far more than their cells need at 44% (Correlator design review, I4) |
+| `top_utilization` | 22.3% of the area outside the macro rows, release 9.0 routed-check (21.8% in release 8.0) | 44% | the strips are as high as their horizontal wiring needs, which global route showed is far more than their cells need at 44% (Correlator design review, I4) |
 | `outline_aspect` | 2.30:1, run record Top-level first route (66f3c20), unchanged since | about 2:1 | the SRAM row sets the width, and the strips are sized for their wiring |
 
 The locked limits allow no maximum delay above 12.475 ns in either mode, so
@@ -86,25 +86,25 @@ Runs named by release or closure run are described in the release notes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.084 ns (sign-off, worst of both modes and all corners; -0.042 ns in release 6.0) | release 8.0 |
-| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.009 ns at ff (`readout_ready` into the stream slice), met at every corner | release 8.0 |
+| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.073 ns (sign-off, worst of both modes and all corners; +0.084 ns in release 8.0) | release 9.0 |
+| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.007 ns at ff (`readout_ready` into the stream slice; +0.009 ns in release 8.0), met at every corner | release 9.0 |
 | partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
-| top, routed | DRC, LVS and antenna clean | clean | release 8.0 |
-| flat timing, both levels with their parasitics | at least 0 | setup `func` ss +0.231 ns, `shift` ss +1.593 ns, hold at ff +0.009 ns; +0.306 ns setup in release 7.0, +0.004 ns in the run of f73a3dc (ideal-edge partition views) | release 8.0; run record Partition clock pin transition |
-| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (top 0.283% at 120.87 mW); own check with vectorless power: top 0.499%, partition 0.010% | release 8.0 |
+| top, routed | DRC, LVS and antenna clean | clean, with the ECO's 585 cells | release 9.0 |
+| flat timing, both levels with their parasitics | at least 0 | setup `func` ss +0.214 ns, `shift` ss +1.525 ns, hold at ff +0.008 ns (release 8.0: +0.231, +1.593, +0.009 ns) | release 9.0, flat-timing on the ECO's database |
+| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (top 0.283% at 120.96 mW); own check with vectorless power: top 0.486%, partition 0.010% | release 9.0 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
 | partition utilization (routed) | 50% | 49.9% | run record Partition first route |
-| top utilization (routed) | 44% | 21.8% of the area outside the macro rows | release 8.0, routed-check; run records Top-level data-flow placement and Top-level wiring out of the strips for the attempts |
+| top utilization (routed) | 44% | 22.3% of the area outside the macro rows (21.8% in release 8.0) | release 9.0, routed-check; run records Top-level data-flow placement and Top-level wiring out of the strips for the attempts |
 | die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 2.0 |
-| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 45, 51 and 44 signals against 64 (1, 80 and 83 in release 7.0) | release 8.0, routed-check; run record Top-level channel traffic |
+| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 45, 55 and 44 signals against 64 (45, 51 and 44 in release 8.0) | release 9.0, routed-check; run records Top-level channel traffic and Board mask ECO |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | run record Top-level first route |
 | partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | run record Trial synthesis for PATTERNS, partition sign-off |
-| top's own size | about 15,000 cells | 8,396 synthesized, 16,607 routed (with the antenna diodes) | closure run 2 |
+| top's own size | about 15,000 cells | 8,396 synthesized, 16,607 routed (with the antenna diodes); the patched RTL of release 9.0 8,874 synthesized | closure run 2; release 9.0 |
 | placed cells in all | about 83,000 | 81,911 (taps aside) | run record Top-level first route |
 | coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100% | release 2.0 sign-off runs |
-| mutants caught (all / control) | at least 85% / 70% | correlator 100% / 100%; pattern_finder 100% / 100% (96.7% / 100% at each level in release 7.0; Tests) | release 8.0 sign-off runs |
-| scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (380 each) and 1 on axi_clk (70); all 24 flush in simulation | release 2.0, scan-shift |
+| mutants caught (all / control) | at least 85% / 70% | release 9.0 (ECO's patched bench) 100% / 100%; release 8.0's top 100% / 100%; pattern_finder 100% / 100% | release 9.0 and release 8.0 sign-off runs |
+| scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (380, and 385 with the ECO's hold) and 1 on axi_clk (75); all 24 flush in simulation | release 9.0, scan-shift on the ECO's database |
 
 ## Layout of the repository
 
