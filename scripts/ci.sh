@@ -21,7 +21,7 @@ step() {
     fi
 }
 
-# Three lanes side by side: the function checks of each level, and the flow through placement.
+# Four lanes side by side: the function checks of each level and of the ECO, and the flow through placement.
 # Each lane's steps depend on the one before; the lanes share nothing.
 # The top's floorplan check reads the placed partition's views and database, so the partition is not routed here.
 # Jobs: the partition's mutants set the time at four jobs (26 of 27 minutes from a clean clone at ce447d7,
@@ -40,22 +40,22 @@ flow_lane() {
     step floorplan_check_negative make correlator-check-negative $placed_views
 }
 
-# The patched copies first, which both of the lanes below read
+# The patched copies first, which the ECO's checks in two lanes below read
 step eco_sources make eco-sources
 
 # Release 8.0's top keeps its RTL and bench under the lock, so its coverage and mutants, which only
 # those files decide, run in make signoff; the board mask ECO's patched copies get the full set here.
-correlator_lane() {
-    step correlator_function signoff run signoff/correlator.toml -j 8 --only lock,design,bench --out $out/signoff_correlator_function
-    step eco_function signoff run signoff/correlator_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out $out/signoff_eco_function
-}
-correlator_lane &
+# Most of each lane's time is the testbench's compile, a few large files on one core each, so the
+# four lanes share the cores without waiting on each other much.
+step correlator_function signoff run signoff/correlator.toml -j 3 --only lock,design,bench --out $out/signoff_correlator_function &
 correlator_pid=$!
+step eco_function signoff run signoff/correlator_eco.toml -j 6 --only lock,design,bench,coverage,mutants --out $out/signoff_eco_function &
+eco_pid=$!
 step pattern_finder_function signoff run signoff/pattern_finder.toml -j 6 --only lock,design,bench,coverage,mutants --out $out/signoff_pattern_finder_function &
 partition_pid=$!
 flow_lane &
 flow_pid=$!
-wait $correlator_pid $partition_pid $flow_pid
+wait $correlator_pid $eco_pid $partition_pid $flow_pid
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")

@@ -66,6 +66,13 @@ path under +0.061 ns at ff, but sign-off takes the input delay at its own mean
 clock arrival and sees at least 0.052 ns less on `readout_ready`. The ECO
 settings name this path as the reason for their 0.06 ns margin.
 
+No RTL is changed for area. A microarchitecture change sized against the
+routed top's wiring cuts (a readout split per SRAM and a two-level merge) would
+bring the strips to 236 to 258 um and the die to 3.53 to 3.60 mm2, still 9 to
+11% over the 3,251,000 um2 goal, so the die-area goal stays a listed miss at
+release 8.0's figure, with utilization and outline (Correlator plan, Area
+after release 8.0; an estimate from track counts, not a run).
+
 What is open is listed in `signoff/pending`. The three rows follow from the
 same floorplan:
 
@@ -195,13 +202,12 @@ The test command is
 
     make ci
 
-It makes the ECO's patched copies, then runs three lanes side by side. The
-first runs the sign-off command's `lock`, `design` and `bench` checks of
-release 8.0's top, then `lock`, `design`, `bench`, `coverage` and `mutants` of
-the ECO on the patched copies. Release 8.0's RTL and bench are held by the
-lock, so its own coverage and mutants, which only those files decide, are left
-to `make signoff`. The second lane runs all five checks of the partition, and
-the third the flow. The flow lane takes the partition through placement
+It makes the ECO's patched copies, then runs four lanes side by side: the
+sign-off command's `lock`, `design` and `bench` checks of release 8.0's top,
+`lock`, `design`, `bench`, `coverage` and `mutants` of the ECO on the patched
+copies, the same five checks of the partition, and the flow. Release 8.0's RTL
+and bench are held by the lock, so its own coverage and mutants, which only
+those files decide, are left to `make signoff`. The flow lane takes the partition through placement
 with its own checks (unconstrained endpoints, unmatched constraints, illegal
 placement, unconnected supplies) and runs `signoff run --early` on it. It
 writes the placed partition's abstract and Liberty (`make
