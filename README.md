@@ -35,11 +35,44 @@ release notes (`runs/releases.rst`).
 
 ### Release 9.0
 
-The ECO's sign-off run on its recorded build (9df09bc on release 8.0's build
-of 155e425) ended `SIGNOFF OPEN correlator_eco (not signed off): 31 passed;
-open: goals`, open on the die-area goal alone, which the ECO keeps at release
-8.0's figure. `make signoff` of the release commit from a clean checkout is
-the release run, and its result will stand here.
+`make signoff` of 67c7b98 from a clean checkout with an empty `build/` is the
+release run. At this commit it had rebuilt the partition, release 8.0's top and
+the ECO, and finished every step but the ECO's sign-off run, whose figures
+below are from its recorded run on the same database (the ECO's build repeated
+the recorded one: 2,225 nets rerouted, the same stage figures). Later commits
+change only documents, CI and the wording of one pending row.
+
+| level | verdict | figures |
+|---|---|---|
+| `pattern_finder` | `SIGNOFF PASS pattern_finder: 29 passed` | setup +0.284 ns, hold +0.062 ns, as in release 8.0 |
+| `correlator` (release 8.0's top, rebuilt) | `SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals` | the same database as release 8.0, the record passed (17 of 17) |
+| `correlator_eco` (release 9.0) | recorded run: `SIGNOFF OPEN correlator_eco (not signed off): 31 passed; open: goals`; release run: in progress | setup +0.073 ns (`u_slice3` into the candidate merge, `func` at ss), hold +0.007 ns (`readout_ready` into the stream slice at ff), power 120.96 mW, IR 0.283%; 585 cells added, 0 moved or removed, 2,225 nets rerouted; equivalence to the patched RTL proved; stuck-mask fault caught |
+| own checks, release 8.0's top | scan-shift, four-state, flat-timing, ir-drop, routed-check and their negative cases pass | as in release 8.0 |
+| own checks, release 9.0 | scan-shift, four-state, flat-timing, ir-drop and routed-check pass on the ECO's database | flat timing setup `func` ss +0.214 ns, `shift` ss +1.525 ns, hold at ff +0.008 ns; channels 45, 55 and 44 against 64; chains 17 and 23 at 385 and 75 flops |
+
+The ECO's only open item is the die-area goal, which it keeps at release 8.0's
+figure (`correlator_eco:goals:die_area_um2`). The hold margin on
+`readout_ready` is now +0.007 ns. The ECO does not touch that path and runs no
+timing repair; the 2 ps came from the mean clock arrival that the input delay
+is counted from, which the five new `clk` flops move (run record Board mask
+ECO).
+
+Known weaknesses of release 9.0:
+
+* Two review findings are only partly covered (Correlator design review). A
+  sweep of the control reset over ten cycles around a hold load (E13) was
+  written, but its own expected boundary failed at its first placement (450
+  errors, with the model and the RTL agreeing in that run), and it did not
+  land. A `TRIGGER` write and read accepted in the same cycle (E9) is stated
+  in the interface but not run.
+* The nets rerouted figure (2,225) is 51 under its bound of 2,276. Most of it
+  is neighbours that the detailed router moved to clear shorts around the new
+  cells' pins.
+* The stage's check that a new flop's clock leaf is ungated has not been seen
+  to fail on a bad input.
+* CI took 2,363 s at d81eac1 with the release run beside it, against a target
+  near 20 minutes, because the ECO's patched testbench takes about 20 minutes
+  to compile before its bench, coverage and mutants checks.
 
 ### Release 8.0
 
@@ -223,8 +256,12 @@ The placed views have an ideal edge at the clock pin. The floorplan check
 reads only the partition's outline, pins and row, which the placed abstract
 already has, so CI does not route the partition. The routed levels, their
 sign-off and the own checks on them are left to `make signoff`. `.ci/run`
-installs what these need and calls `make ci`. From a clean clone at 70df1d4
-with an empty `HOME` it ended `ci: 9 passed, 0 failed` in 1,138 s.
+installs what these need and calls `make ci`. From a clean clone at d81eac1
+with an empty `HOME`, with the release run of 67c7b98 beside it on the same
+machine, it ended `ci: 13 passed, 0 failed` in 2,363 s. The ECO's lane set the
+time: its testbench took about 24 minutes to compile and run before coverage
+and mutants. At 67c7b98, with that lane after the top's, CI passed the same
+way in 2,838 s. Release 8.0's CI (70df1d4, 9 checks) took 1,138 s.
 
 In release 8.0 each level's mutants check caught every mutant of its draw (30
 of 30, and 20 of 20 control mutants), since two runs were added for release
