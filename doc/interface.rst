@@ -645,8 +645,11 @@ From release 9.0 (the board mask ECO) on, ``TRIGGER`` bits 12:8 hold
 the trigger without touching the others. While bit ``b`` is 0, the 96 bits of
 board ``b`` in each beat are taken as zero at the top's hit registers. The
 trigger then sees that board's half-strips as empty in all six layers, so the
-board gives no candidates, no overlap hits into a neighbouring slice and no
-dead-time flags across a slice edge. The mask sits in the first register
+board's own hits give no candidates, no overlap hits into a neighbouring slice
+and no dead-time flags across a slice edge. A candidate can still be keyed
+inside a masked board near its edge, because a bent pattern there reaches live
+hits of the next board, and hits that the stretch already holds fade out over
+up to the programmed stretch. The mask sits in the first register
 stage, so the latency stays at 13 cycles.
 
 .. list-table::
