@@ -581,3 +581,16 @@ Releases and the closure runs between them are described in
      - 0
      - 0
      - 194,353
+   * - release 9.0, ``make signoff`` from a clean checkout of 67c7b98
+       (:doc:`correlator_board_mask`)
+     - correlator
+     - 67c7b98
+     - 21 steps passed; partition PASS; release 8.0's top OPEN (goals),
+       record passed; ECO OPEN (goals, die area only), 32 passed, record
+       passed; ECO own checks pass
+     - +0.073
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 194,353

@@ -35,18 +35,19 @@ release notes (`runs/releases.rst`).
 
 ### Release 9.0
 
-`make signoff` of 67c7b98 from a clean checkout with an empty `build/` is the
-release run. At this commit it had rebuilt the partition, release 8.0's top and
-the ECO, and finished every step but the ECO's sign-off run, whose figures
-below are from its recorded run on the same database (the ECO's build repeated
-the recorded one: 2,225 nets rerouted, the same stage figures). Later commits
-change only documents, CI and the wording of one pending row.
+`make signoff` of 67c7b98 from a clean checkout with an empty `build/` ended
+`signoff: 21 passed, 0 failed` in 11,913 s (CI ran beside it for part of that time). It rebuilt the partition, release 8.0's top
+and the ECO, and ran the three sign-off runs and the own checks. The ECO's
+build and sign-off repeated its recorded run. `make handoff` in that checkout
+then wrote the ECO's and the partition's 23 views with their manifest, tree
+67c7b98 clean. Later commits change only documents, CI and the wording of one
+pending row.
 
 | level | verdict | figures |
 |---|---|---|
 | `pattern_finder` | `SIGNOFF PASS pattern_finder: 29 passed` | setup +0.284 ns, hold +0.062 ns, as in release 8.0 |
 | `correlator` (release 8.0's top, rebuilt) | `SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals` | the same database as release 8.0, the record passed (17 of 17) |
-| `correlator_eco` (release 9.0) | recorded run: `SIGNOFF OPEN correlator_eco (not signed off): 31 passed; open: goals`; release run: in progress | setup +0.073 ns (`u_slice3` into the candidate merge, `func` at ss), hold +0.007 ns (`readout_ready` into the stream slice at ff), power 120.96 mW, IR 0.283%; 585 cells added, 0 moved or removed, 2,225 nets rerouted; equivalence to the patched RTL proved; stuck-mask fault caught |
+| `correlator_eco` (release 9.0) | `SIGNOFF OPEN correlator_eco (not signed off): 32 passed; open: goals` | setup +0.073 ns (`u_slice3` into the candidate merge, `func` at ss), hold +0.007 ns (`readout_ready` into the stream slice at ff), power 120.96 mW, IR 0.283%; 585 cells added, 0 moved or removed, 2,225 nets rerouted; equivalence to the patched RTL proved; stuck-mask fault caught |
 | own checks, release 8.0's top | scan-shift, four-state, flat-timing, ir-drop, routed-check and their negative cases pass | as in release 8.0 |
 | own checks, release 9.0 | scan-shift, four-state, flat-timing, ir-drop and routed-check pass on the ECO's database | flat timing setup `func` ss +0.214 ns, `shift` ss +1.525 ns, hold at ff +0.008 ns; channels 45, 55 and 44 against 64; chains 17 and 23 at 385 and 75 flops |
 
