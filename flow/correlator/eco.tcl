@@ -12,14 +12,34 @@ set start [clock seconds]
 source flow/correlator/libraries.tcl
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
-read_db $build_dir/$eco_in.odb
+# A round runs in two kinds of session (rules.mk). The repair session (ECO_PHASE unset or repair) reads
+# ECO_IN, makes the edits, starts and ends the incremental global route, and writes
+# ECO_OUT_repaired.odb. The route session (ECO_PHASE=route) reads that database, runs the incremental
+# detailed route, and writes ECO_OUT.odb with its extracted wires. The detailed route has a session of
+# its own because the router keeps its state after an error: in the third release 10.0 attempt
+# (run record Release 10.0 build), the first round's route stopped with DRT-1231 on a pin without an
+# access point, and the same session's second detailed_route began at the first one's 2,402
+# violations and stayed near 2,450 from iteration 10 to 18. A route session that meets DRT-1231 takes
+# out the wires around the pin, writes the repaired database again and ends with exit code 3, and
+# make starts a new route session on it.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair"}]
+if {$phase ni {repair route}} { error "ECO_PHASE must be repair or route, not $phase" }
+set repaired_db $build_dir/${eco_out}_repaired.odb
+if {$phase eq "repair"} {
+    file delete -force $repaired_db
+    read_db $build_dir/$eco_in.odb
+} else {
+    read_db $repaired_db
+}
 set ::clock_tree_built 1
 read_timing $sdc_flow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/${eco_in}_$corner.spef }
-set_port_reference
+if {$phase eq "repair"} {
+    foreach corner {ss ff} { read_spef -corner $corner $build_dir/${eco_in}_$corner.spef }
+    set_port_reference
+}
 set block [ord::get_db_block]
 
 # what is left to repair on the extracted wires: antenna nets, slew and capacitance pins at ss,
@@ -221,183 +241,190 @@ proc buffer_antenna_pins {pins cell} {
     return $index
 }
 
-# The round's incremental detailed route, again after ripping up the wires around a pin that it
-# finds no access point on. In the release 5.0 attempt it stopped with DRT-1231 on
-# u_coincidence/_1585_/RESET_B, whose net the round was routing again beside wires that it kept:
-# from the database saved before that route, it stopped the same way with the two new diodes beside
-# the flop taken out, and routed past that point with the wires of the 43 nets around the flop
-# taken out (run record Top-level ECO).
+# The round's incremental detailed route. On a pin without an access point (DRT-1231) the wires of the
+# nets around it are taken out, the database is written again and the session ends with exit code 3,
+# so that make routes it in a new session (see the head of this file). In the release 5.0 attempt it
+# stopped with DRT-1231 on u_coincidence/_1585_/RESET_B, whose net the round was routing again beside
+# wires that it kept: from the database saved before that route, it stopped the same way with the two
+# new diodes beside the flop taken out, and routed past that point with the wires of the 43 nets around
+# the flop taken out (run record Top-level ECO).
 proc route_round {drc_report} {
-    global block
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} { return $attempt }
-        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "$message: no instance for $pin" }
-        set box [$inst getBBox]
-        set reach [ord::microns_to_dbu 10]
-        set rows [ord::microns_to_dbu 5.44]
-        set ripped 0
-        foreach other [$block getInsts] {
-            set near [$other getBBox]
-            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-                [$near yMax] < [$box yMin] - $rows || [$near yMin] > [$box yMax] + $rows} continue
-            foreach term [$other getITerms] {
-                set net [$term getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr ripped
-                }
+    global block repaired_db
+    if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} { return }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "$message: no instance for $pin" }
+    set box [$inst getBBox]
+    set reach [ord::microns_to_dbu 10]
+    set rows [ord::microns_to_dbu 5.44]
+    set ripped 0
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $rows || [$near yMin] > [$box yMax] + $rows} continue
+        foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
             }
         }
-        puts "$::eco_out: no access point on $pin; the wires of $ripped nets around it taken out, routing again"
     }
-    error "$::eco_out: the detailed route found pins without access points four times"
+    write_db $repaired_db
+    puts "$::eco_out: no access point on $pin; the wires of $ripped nets around it taken out, to be routed in a new session"
+    exit 3
 }
 
 # One round a run: ECO_IN is the routed database that it reads, with its SPEF of each corner, and
 # ECO_OUT the one that it writes. A round with nothing to repair writes its input unchanged.
 set drc_report $build_dir/reports/$eco_out.drc.rpt
-report_slack ${eco_out}_before
-report_functional ${eco_out}_before
-lassign [eco_misses ${eco_out}_before] antenna_nets slew_pins cap_pins hold_wns
-# Hold is repaired below its margin, not only below zero: closure run 2 ended its rounds at +0.019 ns
-# at ff in the flow's view, and the sign-off run, with its own extraction and one corner a session,
-# found -0.006 ns on readout_ready into the stream slice (the margin's size: backend.tcl).
-# Setup is repaired below its own margin in functional mode (the test pins held at 0, as
-# report_functional times it): on release 6.0's routed top the detailed route had left -0.013 ns on
-# u_slice3/candidate1[5] into the candidate merge, where the global route had +0.047 ns, and a hold
-# buffer hung on one of its nets in the first round took it to -0.042 ns, which sign-off found too.
-set setup_wns [functional_setup_wns]
-puts [format "%s: functional ss setup WNS %.3f ns" ${eco_out}_before $setup_wns]
-set repair [expr {$antenna_nets > 0 || $slew_pins > 0 || $cap_pins > 0 || $hold_wns < $eco_hold_margin ||
-    $setup_wns < $eco_setup_margin}]
-if {$repair} {
-    set before [cell_table]
+if {$phase eq "repair"} {
+    report_slack ${eco_out}_before
+    report_functional ${eco_out}_before
+    lassign [eco_misses ${eco_out}_before] antenna_nets slew_pins cap_pins hold_wns
+    # Hold is repaired below its margin, not only below zero: closure run 2 ended its rounds at +0.019 ns
+    # at ff in the flow's view, and the sign-off run, with its own extraction and one corner a session,
+    # found -0.006 ns on readout_ready into the stream slice (the margin's size: backend.tcl).
+    # Setup is repaired below its own margin in functional mode (the test pins held at 0, as
+    # report_functional times it): on release 6.0's routed top the detailed route had left -0.013 ns on
+    # u_slice3/candidate1[5] into the candidate merge, where the global route had +0.047 ns, and a hold
+    # buffer hung on one of its nets in the first round took it to -0.042 ns, which sign-off found too.
+    set setup_wns [functional_setup_wns]
+    puts [format "%s: functional ss setup WNS %.3f ns" ${eco_out}_before $setup_wns]
+    set repair [expr {$antenna_nets > 0 || $slew_pins > 0 || $cap_pins > 0 || $hold_wns < $eco_hold_margin ||
+        $setup_wns < $eco_setup_margin}]
+    if {$repair} {
+        set before [cell_table]
 
-    # Diodes first, on the nets over the ratio of the routed wires, so that repair below sees their
-    # load (diodes put in after the last repair broke the slew limit on the routed top of closure
-    # run 1). With routed wires the router's repair locks every other cell and reroutes only the
-    # nets that it touched.
-    if {$antenna_nets > 0} {
-        if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
-            puts "$eco_out: antenna repair: $message"
+        # Diodes first, on the nets over the ratio of the routed wires, so that repair below sees their
+        # load (diodes put in after the last repair broke the slew limit on the routed top of closure
+        # run 1). With routed wires the router's repair locks every other cell and reroutes only the
+        # nets that it touched.
+        if {$antenna_nets > 0} {
+            if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
+                puts "$eco_out: antenna repair: $message"
+            }
         }
-    }
-    global_route -start_incremental
-    # From the second round on, a pin still over the ratio after a round of diodes gets a buffer
-    # (buffer_antenna_pins). The first round is left to diodes alone. A pin first over the ratio
-    # at the start of round N is buffered in round N+1 at the earliest, hence five rounds. The
-    # buffers go in after the incremental route has started, as the split repeaters do: put in
-    # before it (b31cf29), the nets between a buffer and a pin in the same routing cell got no
-    # route guide, and release 4.0 left two of them unrouted with no routing violation reported.
-    set persistent {}
-    if {$eco_in ne "8_route"} {
-        set kept [antenna_pins $build_dir/reports/${eco_in}_before.antenna.rpt]
-        foreach pin [antenna_pins $build_dir/reports/${eco_out}_before.antenna.rpt] {
-            if {$pin in $kept} { lappend persistent $pin }
+        global_route -start_incremental
+        # From the second round on, a pin still over the ratio after a round of diodes gets a buffer
+        # (buffer_antenna_pins). The first round is left to diodes alone. A pin first over the ratio
+        # at the start of round N is buffered in round N+1 at the earliest, hence five rounds. The
+        # buffers go in after the incremental route has started, as the split repeaters do: put in
+        # before it (b31cf29), the nets between a buffer and a pin in the same routing cell got no
+        # route guide, and release 4.0 left two of them unrouted with no routing violation reported.
+        set persistent {}
+        if {$eco_in ne "8_route"} {
+            set kept [antenna_pins $build_dir/reports/${eco_in}_before.antenna.rpt]
+            foreach pin [antenna_pins $build_dir/reports/${eco_out}_before.antenna.rpt] {
+                if {$pin in $kept} { lappend persistent $pin }
+            }
         }
-    }
-    if {[llength $persistent]} {
-        puts "$eco_out: [buffer_antenna_pins $persistent $eco_split_cell] pins over the antenna ratio after a round of diodes get a buffer"
-    }
-    # Slew, capacitance and hold on the extracted wires. The resizer estimates the nets that it makes
-    # from placement (EST-0027), and the extracted wires stand for the rest. Setup is met with margin,
-    # so hold buffers may not take it below zero.
-    set macro_boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[llength $persistent]} {
+            puts "$eco_out: [buffer_antenna_pins $persistent $eco_split_cell] pins over the antenna ratio after a round of diodes get a buffer"
         }
-    }
-    set split 0
-    foreach net [slow_nets] { incr split [split_net $net $eco_split_cell $split] }
-    puts "$eco_out: $split nets split by a repeater halfway along their route"
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-    # Setup after hold, by sizing cells and swapping pins only: a resized cell keeps its nets, so
-    # every wire's extracted parasitics still stand, and no new net is left to placement estimates.
-    # The paths below the margin are logic in the candidate merge, with an or3_2 of 1.79 ns on
-    # release 6.0's, not long wires. Hold buffers of the next round may not take setup below zero.
-    set_case_analysis 0 [get_ports $test_pins]
-    if {[worst_slack -max -corner ss] < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
-            -skip_buffer_removal
-    }
-    puts [format "%s: functional ss setup WNS %.3f ns after repair on the extracted wires" $eco_out \
-        [worst_slack -max -corner ss]]
-    unset_case_analysis [get_ports $test_pins]
+        # Slew, capacitance and hold on the extracted wires. The resizer estimates the nets that it makes
+        # from placement (EST-0027), and the extracted wires stand for the rest. Setup is met with margin,
+        # so hold buffers may not take it below zero.
+        set macro_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set split 0
+        foreach net [slow_nets] { incr split [split_net $net $eco_split_cell $split] }
+        puts "$eco_out: $split nets split by a repeater halfway along their route"
+        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+        # Setup after hold, by sizing cells and swapping pins only: a resized cell keeps its nets, so
+        # every wire's extracted parasitics still stand, and no new net is left to placement estimates.
+        # The paths below the margin are logic in the candidate merge, with an or3_2 of 1.79 ns on
+        # release 6.0's, not long wires. Hold buffers of the next round may not take setup below zero.
+        set_case_analysis 0 [get_ports $test_pins]
+        if {[worst_slack -max -corner ss] < $eco_setup_margin} {
+            repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+                -skip_buffer_removal
+        }
+        puts [format "%s: functional ss setup WNS %.3f ns after repair on the extracted wires" $eco_out \
+            [worst_slack -max -corner ss]]
+        unset_case_analysis [get_ports $test_pins]
 
-    # Only new, resized and diode cells may move in legal placement; every other placed cell is
-    # locked around it, so that none lands under another net's routed wires.
-    set locked {}
-    set planned [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} { dict set planned $name [$inst getLocation] }
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-
-    # Every net that touches a new, resized, moved or removed cell loses its wires and is routed again.
-    set touched [dict create]
-    set added 0
-    set changed_cells 0
-    set far {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set changed 1
-        if {[dict exists $before $name]} {
+        # Only new, resized and diode cells may move in legal placement; every other placed cell is
+        # locked around it, so that none lands under another net's routed wires.
+        set locked {}
+        set planned [dict create]
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name]} { dict set planned $name [$inst getLocation] }
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
             lassign [dict get $before $name] master location
-            set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
-            if {$location ne [$inst getLocation]} {
-                lassign $location x y
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+
+        # Every net that touches a new, resized, moved or removed cell loses its wires and is routed again.
+        set touched [dict create]
+        set added 0
+        set changed_cells 0
+        set far {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set changed 1
+            if {[dict exists $before $name]} {
+                lassign [dict get $before $name] master location
+                set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+                if {$location ne [$inst getLocation]} {
+                    lassign $location x y
+                    lassign [$inst getLocation] new_x new_y
+                    set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
+                    if {$moved > 20} { lappend far "$name [format %.1f $moved] um" }
+                }
+                dict unset before $name
+            } else {
+                incr added
+                lassign [dict get $planned $name] x y
                 lassign [$inst getLocation] new_x new_y
                 set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
                 if {$moved > 20} { lappend far "$name [format %.1f $moved] um" }
             }
-            dict unset before $name
-        } else {
-            incr added
-            lassign [dict get $planned $name] x y
-            lassign [$inst getLocation] new_x new_y
-            set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
-            if {$moved > 20} { lappend far "$name [format %.1f $moved] um" }
+            if {!$changed} continue
+            incr changed_cells
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+            }
         }
-        if {!$changed} continue
-        incr changed_cells
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+        dict for {name figures} $before {
+            foreach net_name [lindex $figures 2] { dict set touched $net_name 1 }
         }
-    }
-    dict for {name figures} $before {
-        foreach net_name [lindex $figures 2] { dict set touched $net_name 1 }
-    }
-    set rewired 0
-    foreach net_name [dict keys $touched] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
+        set rewired 0
+        foreach net_name [dict keys $touched] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rewired
+            }
         }
+        puts "$eco_out: $added cells added, $changed_cells new, resized or moved, [dict size $before] removed,\
+            $rewired nets to route again; [llength $far] cells legalized over 20 um from where they were planned or stood: [lrange $far 0 9]"
+        global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_out.congestion.rpt
+        write_db $repaired_db
+        puts "$eco_out: repaired, [expr {[clock seconds] - $start}] s; the detailed route follows in a session of its own"
+        exit 0
     }
-    puts "$eco_out: $added cells added, $changed_cells new, resized or moved, [dict size $before] removed,\
-        $rewired nets to route again; [llength $far] cells legalized over 20 um from where they were planned or stood: [lrange $far 0 9]"
-    global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_out.congestion.rpt
-
-    set attempts [route_round $drc_report]
-    if {$attempts} { puts "$eco_out: routed after $attempts rip-ups around pins without access" }
+    set violations 0
+    set unrouted {}
+} else {
+    set repair 1
+    route_round $drc_report
     global_connect
     set file [open $drc_report]
     set violations [regexp -all -line {^\s*violation type} [read $file]]
@@ -410,9 +437,6 @@ if {$repair} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
     }
-} else {
-    set violations 0
-    set unrouted {}
 }
 puts "$eco_out: [expr {$repair ? "repaired" : "nothing to repair"}], $violations routing violations,\
     [expr {[clock seconds] - $start}] s"
@@ -435,6 +459,8 @@ if {$repair} {
         write_spef $build_dir/${eco_out}_$corner.spef
     }
     foreach corner {ss ff} { read_spef -corner $corner $build_dir/${eco_out}_$corner.spef }
+    # the route session read no parasitics before this point
+    set_port_reference
 } else {
     foreach corner {ss ff} { file copy -force $build_dir/${eco_in}_$corner.spef $build_dir/${eco_out}_$corner.spef }
 }

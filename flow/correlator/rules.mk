@@ -83,12 +83,22 @@ $(CR)/8_route.odb: $(CR)/8_route.inputs
 
 # ECO rounds on the extracted wires of the routed top (flow/correlator/eco.tcl): diodes, slew and hold
 # repair, each closed by an incremental detailed route. A round with nothing left writes its input
-# unchanged, so the last round's database is the one that the finish reads.
+# unchanged, so the last round's database is the one that the finish reads. The detailed route runs in
+# a session of its own after the repair session; one that meets a pin without an access point takes
+# out the wires around it and ends with exit code 3, and a new session routes again, four at most.
 define eco_round
 $$(CR)/$(2).inputs: $$(CR)/$(1).odb FORCE
 	@scripts/stamp.sh $$@ $$< $$(CR)/$(1)_ss.spef $$(CR)/$(1)_ff.spef flow/correlator/eco.tcl $$(CR_BACKEND)
 $$(CR)/$(2).odb: $$(CR)/$(2).inputs
 	ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/correlator/eco.tcl 2>&1 | tee $$(CR)/$(2).log
+	if [ -f $$(CR)/$(2)_repaired.odb ]; then \
+	  for session in 1 2 3 4; do \
+	    status=0; \
+	    ECO_PHASE=route ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/correlator/eco.tcl 2>&1 | tee -a $$(CR)/$(2).log || status=$$$$?; \
+	    [ $$$$status -eq 3 ] || exit $$$$status; \
+	  done; \
+	  echo "$(2): pins without access points in four route sessions" >&2; exit 1; \
+	fi
 endef
 $(eval $(call eco_round,8_route,8_eco1))
 $(eval $(call eco_round,8_eco1,8_eco2))
