@@ -1046,3 +1046,20 @@ then be made in metal and vias on paths with some slack. On the paths with the
 least slack (the candidate merge, the coincidence assignment and
 ``readout_ready``) even 150 um of added wire costs more than their margin, so a
 change there needs its timing worked out before it is promised.
+
+ECO rounds
+~~~~~~~~~~
+
+The routed top goes through up to five ECO rounds on its extracted wires:
+antenna diodes, slew, hold and functional setup repair, each closed by an
+incremental detailed route of the nets that it touched. Each round runs in two
+sessions. The repair session makes the edits, legalizes only the new and
+resized cells, starts and ends the incremental global route and writes the
+database. The route session reads it, runs the detailed route, extracts the
+wires and reports. The router keeps its state after an error, so a route that
+stops on a pin without an access point (DRT-1231) is not retried in the same
+session: the route session takes out the wires of the nets around the pin,
+writes the database again and ends, and a new session routes it, four at most.
+In the third release 10.0 attempt the retry in the same session began at the
+stopped route's 2,402 violations and never came below 2,423; from a new
+session the same round routed clean (run record Release 10.0 build).

@@ -146,7 +146,29 @@ build took 1,445 s and the partition's sign-off passed as before.
        106 and 96) and was stopped
 
 The first round's incremental route did not converge, so this attempt has no
-routed top, no sign-off of the top and no own checks on it. The cause was not
-found. The round inserted 274 diodes, against far fewer in the first build,
-and the spare groups, the pin buffers and the trim cells are fixed or firm
-around them, which is where we would look first.
+routed top, no sign-off of the top and no own checks on it.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The round's log gives the cause. Its first ``detailed_route`` stopped in the
+first iteration, at 2,402 violations, with DRT-1231 (no access point on
+``u_coincidence/_1508_/RESET_B``). The round then took out the wires of the 43
+nets around that flop and called ``detailed_route`` again in the same session,
+as it had done since release 5.0. That second route began its first iteration
+at 2,402 violations, the first one's count, before it had routed anything: the
+router had kept the stopped route's state. It then never came below 2,423. No
+earlier round had met DRT-1231, so the retry in the same session had never
+run.
+
+The detailed route of a round now runs in a session of its own (Correlator
+plan, ECO rounds). A route session that meets DRT-1231 takes out the wires
+around the pin, writes the database again and ends, and make starts a new
+session on it, four at most.
+
+On the third attempt's routed top (its clone, the stages up to the detailed
+route unchanged, the ECO rounds run again at fb445f8), the first round's
+repair session added the same 393 cells. The first route session stopped with
+DRT-1231 on the same pin, and the second, from the written database, went from
+3,572 violations to 0 in 17 iterations. This is the run that the release
+attempt below continued.

@@ -237,3 +237,20 @@ proc port_register_problems {corner bound} {
     }
     return $problems
 }
+
+# Antenna repair that gives a diode to a spare cell's gate pin leaves that cell PLACED, not FIRM: in the
+# third release 10.0 attempt (run record Release 10.0 build) the global-route rounds put diodes on the
+# tie nets of 17 groups and 25 spare flops came out PLACED, though none moved. Every spare cell is fixed
+# again after each antenna repair, before any legalization, so that none can move and the routed check
+# finds them fixed.
+proc fix_spares {stage} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && ![$inst isFixed]} {
+            $inst setPlacementStatus FIRM
+            incr count
+        }
+    }
+    puts "$stage: $count spare cells fixed again after antenna repair"
+    return $count
+}

@@ -306,6 +306,7 @@ if {$phase eq "repair"} {
             if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
                 puts "$eco_out: antenna repair: $message"
             }
+            fix_spares $eco_out
         }
         global_route -start_incremental
         # From the second round on, a pin still over the ratio after a round of diodes gets a buffer

@@ -120,6 +120,7 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
     if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
         puts "antenna round $round: $message"
     }
+    fix_spares "antenna round $round"
     global_route -start_incremental
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
     puts "antenna round $round took [expr {[clock seconds] - $step_start}] s, overflow [congestion_overflow $congestion_report]"

@@ -32,6 +32,7 @@ while 1 {
     if {[catch {repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin} message]} {
         puts "antenna repair round $round: $message"
     }
+    fix_spares "antenna repair round $round"
     foreach inst $placed { $inst setPlacementStatus LOCKED }
     detailed_placement
     foreach inst $placed { $inst setPlacementStatus PLACED }
