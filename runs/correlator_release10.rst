@@ -170,5 +170,45 @@ On the third attempt's routed top (its clone, the stages up to the detailed
 route unchanged, the ECO rounds run again at fb445f8), the first round's
 repair session added the same 393 cells. The first route session stopped with
 DRT-1231 on the same pin, and the second, from the written database, went from
-3,572 violations to 0 in 17 iterations. This is the run that the release
-attempt below continued.
+3,572 violations to 0 in 17 iterations (1,232 s).
+
+Continuation of the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in that clone, fast-forwarded to fb445f8, redid the stages
+whose inputs' content had changed: the ECO rounds on, then both sign-offs and
+the own checks. This is not a release (its stages up to the detailed route
+ran at 65138d0), and it served to find what the release would meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - first ECO round
+     - 393 cells (274 diodes, 116 hold buffers, 3 split repeaters); routed in
+       a second session after DRT-1231, 0 violations
+   * - second ECO round
+     - 26 cells (12 diodes, 14 hold buffers), 0 violations in 4 iterations;
+       then 0 antenna nets, ff hold +0.061 ns, functional setup +0.231 ns
+   * - third to fifth rounds
+     - nothing to repair
+   * - partition sign-off
+     - ``SIGNOFF PASS pattern_finder: 29 passed``
+   * - top sign-off (``--record``)
+     - ``SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals``
+       (the die-area goal); record written, not compared
+   * - own checks
+     - every check and negative case passed but ``routed-check``: its spare
+       groups item failed on 17 groups
+
+The routed check found 25 spare flops in 17 groups placed but not fixed. Each
+of them had antenna diodes on its group's tie net, on its ``CLK``, ``D``,
+``RESET_B``, ``SCD`` and ``SCE`` pins. They were fixed up to the clock tree
+stage and placed from global route on, and they were the spare cells whose
+tie nets had been given diodes there: the antenna repair leaves a cell whose
+pin it gives a diode ``PLACED``, though it was fixed. None had moved
+(all 644 spare cells stood where placement had fixed them), since no stage
+after the global-route antenna rounds legalizes a placed cell that it did not
+lock. The flow now fixes every spare cell again after each antenna repair, at
+global route, detailed route and in the ECO rounds (478cb8f).
