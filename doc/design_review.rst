@@ -9,7 +9,8 @@ held as the first plan's was: one reviewer, given only the requirements and
 the plan with its new sections (Board mask ECO, Area after release 8.0). N1 to
 N3 were found in the trial builds before release 10.0, and N4 to N16 in the
 review of the plan for that release, held the same way with the sections
-Board mask and Release 10.0 build. Each row gives the failing case, its
+Board mask and Release 10.0 build. N17 and N18 were found in the release 10.0
+attempts. Each row gives the failing case, its
 severity, the fix now in Correlator plan and Correlator interface, and the
 testbench run or implementation check that covers it.
 
@@ -486,8 +487,9 @@ testbench run or implementation check that covers it.
        12:8 in every ``TRIGGER`` write.
      - ``mask_register``
    * - N9. The later leaves move the hand-off's insertion delay
-     - The top's mean arrival at ss rose by about 0.37 ns on the placed trial,
-       which a chip timed against release 9.0's views sees on every port.
+     - The top's mean arrival at ss rose by about 0.37 ns on the placed trial
+       and by 0.42 ns on the routed top of release 10.0, which a chip timed
+       against release 9.0's views sees on every port.
      - moderate
      - ``axi_clk``'s root delay follows ``clk``'s mean, as before. The
        integration notes give the new insertion delay per corner, and the run
@@ -546,3 +548,21 @@ testbench run or implementation check that covers it.
      - The tree stage checks both corners after the swap, and sign-off checks
        every corner on the routed top.
      - the tree stage's bound; sign-off's ``clocks``
+   * - N17. An ECO round's route retried in the session that had failed
+     - After DRT-1231 on a pin without an access point, the round ripped up the
+       wires around the pin and called the detailed route again in the same
+       session, which began at the stopped route's 2,402 violations and never
+       came below 2,423.
+     - serious
+     - Each round's detailed route runs in a session of its own, and a route
+       that meets DRT-1231 ends its session after the rip-up so that a new
+       session routes again (Correlator plan, ECO rounds).
+     - the ECO rounds of the release run
+   * - N18. Antenna repair unfixed spare cells
+     - Diodes on 17 groups' tie nets at global route left 25 spare flops
+       placed rather than fixed, so a later legalization could have moved them
+       and the routed check failed.
+     - moderate
+     - Every spare cell is fixed again after each antenna repair, at global
+       route, detailed route and in the ECO rounds.
+     - the routed check's spare groups item
