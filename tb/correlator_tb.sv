@@ -1890,6 +1890,7 @@ module correlator_tb;
     int delayed;
     int farthest;
     int close_cases [$][6];
+    int group_cases [4];
 
     configure(32'h0000_1f34, 32'h0000_7f00, 32'h0000_0710);
     lock_core();
@@ -2032,6 +2033,25 @@ module correlator_tb;
     expect_stub_count(closed - 3, closed + 10, 0, "window closed");
     expect_stub(delayed, 0, 45, 60, 7, "anode delay 5");
     expect_stub(farthest, 0, 45, 70, 8, "anode delay 15");
+
+    // The second key of slice 2's last group of eight ranks just above the first key of another
+    // group (5 layers, patterns 0 and 2), and the best key of the slice sits in the last group too.
+    quiet_window_change(32'h0000_7f00);
+    for (int g = 0; g < 4; g++) begin
+      group_cases[g] = next_free_crossing();
+      x = empty_crossing();
+      add_centred_track(x, 112);
+      add_centred_track(x, 116, 5);
+      add_pattern_track(x, 82 + 8 * g, 2, 5);
+      x.anode_stub = {anode(1, 40 + g, group_cases[g]), anode(3, 20 + g, group_cases[g])};
+      send(x);
+      send_idle(8);
+    end
+    drain();
+    for (int g = 0; g < 4; g++) begin
+      expect_stub(group_cases[g], 0, 112, 20 + g, 9, "best key of slice 2");
+      expect_stub(group_cases[g], 1, 116, 40 + g, 6, "second key of slice 2 over another group's first");
+    end
   endtask
 
   // threshold: two-layer tracks at threshold 2
