@@ -228,6 +228,8 @@ module correlator_tb;
   int ready_percent = 90;
   int hold_after_header = 0;
   int hold_until = 0;
+  int ready_orders [$][2];
+  int words_taken = 0;
   expected_packet_t expected_packets [$];
   expected_packet_t packet;
   bit packet_active = 1'b0;
@@ -604,11 +606,14 @@ module correlator_tb;
     previous_valid = 1'b0;
   endfunction
 
+  // READY_LOW still takes words for each queued order, from its first cycle until words_taken
+  // reaches its count
   function automatic bit choose_ready(int c);
     if (c < hold_until) return 1'b0;
+    while (ready_orders.size() > 0 && words_taken >= ready_orders[0][1]) void'(ready_orders.pop_front());
     case (ready_mode)
       READY_HIGH: return 1'b1;
-      READY_LOW: return 1'b0;
+      READY_LOW: return ready_orders.size() > 0 && c >= ready_orders[0][0];
       default: return $urandom_range(99) < ready_percent;
     endcase
   endfunction
@@ -721,6 +726,7 @@ module correlator_tb;
     if (!free && !quiet && readout_valid === 1'b1 && ready) begin
       bit was_header = !packet_active;
       take_word(readout_data, readout_last, c);
+      words_taken++;
       if (was_header && packet_active && hold_after_header > 0) begin
         hold_until = c + 1 + hold_after_header;
         hold_after_header = 0;
@@ -2088,11 +2094,57 @@ module correlator_tb;
     end
   endtask
 
+  // Far end of the written window, with the record count saturated. Two-record packets queue
+  // behind a first packet while readout_ready is low, and each header is loaded at a set number of
+  // cycles after beat 0 of its start crossing. The two packets of a pair share that offset and
+  // have starts of opposite parity, so their header flags must agree.
+  // The stream stops for 24 cycles after each header. The second record is then read well
+  // outside the window, so no trailer lands at the edge, where the trailer check has no margin.
+  task automatic window_end_round(int first_offset, int pairs, inout string flags);
+    int latency = int'(register_shadow[READOUT][7:0]);
+    int accept_crossing = next_free_crossing() + 2;
+    int mark = packet_log.size();
+    int base = words_taken;
+    int loads [$];
+
+    ready_mode = READY_LOW;
+    send_accept_at(accept_crossing);
+    for (int k = 0; k < 2 * pairs; k++) begin
+      accept_crossing += k % 2 == 1 ? 25 : 24;
+      send_accept_at(accept_crossing);
+      loads.push_back(lock_cycle + 2 * (accept_crossing - latency) + first_offset + 2 * (k / 2));
+    end
+
+    // ten words a packet, three taken around the header load and seven after the stop
+    ready_orders.push_back('{loads[0] - 30, base + 7});
+    foreach (loads[k]) begin
+      ready_orders.push_back('{loads[k], base + 10 * k + 10});
+      ready_orders.push_back('{loads[k] + 27, base + 10 * k + 17});
+    end
+    while (ready_orders.size() > 0) @(negedge clk);
+    ready_mode = READY_HIGH;
+    wait_packets_out();
+
+    if (packet_log.size() != mark + 1 + 2 * pairs) begin
+      fail($sformatf("written window end: %0d packets, expected %0d", packet_log.size() - mark, 1 + 2 * pairs));
+      return;
+    end
+    for (int j = 0; j < pairs; j++) begin
+      packet_log_t earlier = packet_log[mark + 1 + 2 * j];
+      packet_log_t later = packet_log[mark + 2 + 2 * j];
+      flags = {flags, earlier.header[8] ? "1" : "0"};
+      if (earlier.header[8] != later.header[8])
+        fail($sformatf("written window end, %0d cycles after the start crossing: headers %h and %h differ in the error flag",
+                       first_offset + 2 * j, earlier.header, later.header));
+    end
+  endtask
+
   // readout: latency limits, illegal writes, windows, overwrites
 
   task automatic test_readout();
     int mark;
     int burst;
+    string flags = "";
 
     configure(32'h0000_1f34, 32'h0000_7f00, 32'h0000_0710);
     lock_core();
@@ -2179,6 +2231,16 @@ module correlator_tb;
     wait_packets_out();
     expect_packet_flags(mark, 1'b1, 1'b1, "accept right after a core reset");
     random_traffic = 1'b0;
+    drain();
+
+    // headers at the far end of the written window, over the cycles where the flag must turn on
+    axi_write(8'h0c, 32'h0000_02ff);
+    if (next_free_crossing() < 300) send_idle(300 - next_free_crossing());
+    window_end_round(1026, 7, flags);
+    window_end_round(1040, 7, flags);
+    $display("written window end, header error flags by pair: %s", flags);
+    if (flags[0] != "0" || flags[flags.len() - 1] != "1")
+      fail($sformatf("written window end: flags %s do not turn on inside the sweep", flags));
     drain();
   endtask
 
