@@ -658,11 +658,13 @@ which must not exceed 2.
        chamber's ends, dead time inside a slice and across slice edges
    * - ``ranking``
      - anode assignment by distance, ties at equal distance, window mask and
-       anode delay
+       anode delay, a slice's second key just above another group's first key
    * - ``readout``
      - lowest and highest legal latency, an illegal latency write, accepts
        just after a core reset, record windows above one, overwrites flagged in
-       the trailer, latency and window changes while accepts wait
+       the trailer, latency and window changes while accepts wait, headers
+       loaded at set cycles around the far end of the written window with the
+       record count saturated
    * - ``overflow``
      - a full accept queue, drops counted in the header and in ``STATUS``
    * - ``core_reset``
@@ -718,6 +720,25 @@ which must not exceed 2.
 
 A mask run follows its base run in the same simulation (``+then=NAME``),
 because the sign-off tool takes at most twelve runs for a bench.
+
+Sign-off draws its mutants once. A third draw of the top (``--seed 3``) left
+four survivors, and two are now caught: a stuck rank bit in a slice's
+best-two compare (the second key check in ``ranking``) and the low bit of the
+saturated records-written count toggling (the window-end pairs in
+``readout``). The other two change no output under any input that the
+interface allows, so no test is written for them:
+
+* The term of slice 3's second candidate for candidate 2 in the merge's
+  second-place selection only matters when exactly two candidates, one of
+  them candidate 2, are ahead of candidate 7. A candidate of index 4 or above
+  is always ahead of it (slice 3's first candidate, or the slice 2 candidate
+  that suppressed it), so the same count is already reached. The proof in
+  sign-off does not know that ``best_two`` always gives a valid first
+  candidate graded at least as high as its second.
+* Slice 1's ``stage_enable`` without its reset is loaded from
+  ``crossing_start``, which the core reset holds at 0, so it is clear after
+  the 8 ``clk`` cycles of reset that the interface requires. Only a core reset
+  of one to six cycles, which the interface forbids, would show it.
 
 Sign-off runs the same testbench on the RTL and on the netlists. Beside it we
 run a scan shift simulation through every chain, a four-state simulation in
