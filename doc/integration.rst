@@ -11,20 +11,16 @@ and east edges. Inside, four copies of the hardened partition ``pattern_finder``
 strip, and the four SRAMs sit in a row along the north. What the block does at
 its ports is specified in Correlator interface.
 
-The views handed off are still release 9.0's (67c7b98, release notes):
-release 8.0's routed top with the board mask edit, and release 8.0's
-partition. Release 10.0, a new build of the top from RTL that holds the mask,
-has not finished its release run (Correlator plan, Release 10.0 build), so the
-changes below are what its views will bring, with figures from its first
-build and trials. Unless a table says otherwise, the clock, budget and power
-tables come from closure run 2 (70dbb5a, release notes), the routed top built
-stage by stage from release 2.0's placed top, and were not measured again
-since. Every open item is under Limits below.
+The views handed off are release 10.0's (478cb8f, release notes): a new
+build of the top from RTL that holds the board mask, and release 8.0's
+partition with timing views written for its new clock pin edge. The figures
+below are from release 10.0's run unless a table names another. Every open
+item is under Limits below.
 
 Changes in release 10.0
 -----------------------
 
-Release 10.0 will be a new build of the top from RTL that holds the board mask,
+Release 10.0 is a new build of the top from RTL that holds the board mask,
 which release 9.0 added as an edit of release 8.0's layout. Nothing changes at
 the pins or in the register map against release 9.0 (``TRIGGER`` bits 12:8
 are ``board_enable``, reset 0x1F, Correlator interface, Board mask). Software
@@ -60,11 +56,12 @@ is release 8.0's database, and only its timing views are new.
        abstract and netlist are release 8.0's
      - yes, the Liberty only, where the chip times the partition itself
 
-Each partition clock pin is now driven by a ``clkbuf_16`` of its own, 13 to 16
-um south of the pin, which delivers 0.200 ns of edge at ss. The tree builder
-balanced the top's registers against the partitions behind those buffers by
-delaying the top's own leaves, so the block's clock insertion delay is later
-than release 9.0's (Clocks below).
+Each partition clock pin is now driven by a ``clkbuf_16`` of its own, 13.2 to
+15.9 um from the pin, which delivers 0.200 to 0.201 ns of edge at ss, 0.124 to
+0.125 ns at tt and 0.091 to 0.092 ns at ff. The tree builder balanced the top's
+registers against the partitions behind those buffers by delaying the top's
+own leaves, so the block's clock insertion delay is about 0.4 ns later than
+release 9.0's at ss (Clocks below).
 
 Spare cells
 -----------
@@ -310,7 +307,7 @@ which launch and capture the data at the block's ports, with a
 ``sky130_fd_sc_hd__buf_2`` driving the clock pin. The port budgets below count from
 that mean.
 
-.. list-table:: Clock insertion delay, ns (Liberty and sign-off run of closure run 2)
+.. list-table:: Clock insertion delay, ns (Liberty and sign-off run of release 10.0)
    :header-rows: 1
 
    * - corner
@@ -320,32 +317,36 @@ that mean.
      - ``axi_clk`` Liberty min / max
      - ``axi_clk`` mean at port registers
    * - ss
-     - 1.836 / 4.747
-     - 5.241
-     - 0.462
-     - 5.183 / 5.198
-     - 5.236
+     - 2.027 / 5.247
+     - 5.667
+     - 0.444
+     - 5.177 / 5.210
+     - 5.235
    * - tt
-     - 1.079 / 2.662
-     - 2.896
-     - 0.242
-     - 2.891 / 2.900
-     - 2.919
+     - 1.162 / 2.937
+     - 3.132
+     - 0.253
+     - 2.890 / 2.910
+     - 2.921
    * - ff
-     - 1.428 / 1.771
-     - 1.911
+     - 0.769 / 1.955
+     - 2.063
      - 0.160
-     - 1.932 / 1.939
-     - 1.950
+     - 1.932 / 1.946
+     - 1.952
 
 The wide spread of ``clk`` between the Liberty's minimum and maximum is
 inside the block and is timed there. The chip's tree must match the arrival at
 the port registers. The chip registers that drive or capture the block's ports
-must be clocked at the block's pin arrival plus the mean above (5.2 ns at ss),
+must be clocked at the block's pin arrival plus the mean above (5.7 ns at ss),
 and the two clock pins must be reached with aligned edges. A tree builder that
 reads ``max_clock_tree_path`` from the Liberty gets close to this by itself.
 The spread at the port registers is within the sign-off limit of 0.5 ns at
-every corner.
+every corner. The two clocks' means now differ by 0.43 ns at ss (0.21 ns at tt,
+0.11 ns at ff), against 0.005 ns in closure run 2, because the ``clk`` leaves
+were delayed to meet the partitions behind their pin buffers. The SDC times
+every path between the clocks with this offset included, and the top meets
+them all.
 
 Resets
 ------
@@ -449,10 +450,10 @@ port, so the chip must hold each input until the mean clock arrival.
      - held high
      - south, both corners
 
-As an example, a hit register of the link receiver that is clocked 5.2 ns
+As an example, a hit register of the link receiver that is clocked 5.7 ns
 after the ``clk`` pin at ss has 5.6 ns for its clock-to-output delay and its
 wire to ``hit_data``. The top meets setup and hold at every port with these
-budgets, at every corner and in both modes (closure run 2's sign-off).
+budgets, at every corner and in both modes (release 10.0's sign-off).
 
 Test
 ----
@@ -462,11 +463,9 @@ reset synchronizers. ``scan_enable`` is high while the chains shift, and the
 clock gates pass the clock while it is high. The scan flops are muxed
 (``sky130_fd_sc_hd__sdfrtp`` and ``sdfxtp``), and the chains shift at 25 MHz
 (40 ns) on both clocks. The chain lengths below were traced and flushed in the
-scan shift simulation of release 9.0's routed netlist (its own check on the
-recorded edit). Release 10.0's chains are stitched anew and have not been
-measured on a routed netlist yet. The ECO's five hold flops join chain 17 ahead of a
-hit register, and its five ``board_enable`` flops join chain 23 ahead of a
-read data register.
+scan shift simulation of release 10.0's routed netlist. Release 10.0 stitches
+its chains anew by placement, so their order and lengths differ from release
+9.0's. The 92 spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -479,14 +478,14 @@ read data register.
      - ``clk``
      - 645 each
      - through the slices, four per slice (``u_slice0`` has 0 to 3)
-   * - 16, 18 to 22
+   * - 16 to 21
      - ``clk``
-     - 380 each
+     - 381 each
      - top
-   * - 17
+   * - 22
      - ``clk``
-     - 385
-     - top, with the crossing hold
+     - 379
+     - top
    * - 23
      - ``axi_clk``
      - 75
@@ -518,28 +517,28 @@ takes 1% inside it.
      - power
      - worst drop, ``VPWR`` / ``VGND``
      - limit
-   * - top sign-off, workload power (release 2.0)
-     - 120.7 mW with the macros
+   * - top sign-off, workload power (release 10.0)
+     - 121.1 mW with the macros (10.8 mW in the clock trees)
      - 0.236% / 0.285%
      - 2%
-   * - own check on the top, vectorless at ss (closure run 2)
-     - 46.5 mW own cells, 150.4 mW macros
-     - 0.489% / 0.507%
+   * - own check on the top, vectorless at ss (release 10.0)
+     - 40.6 mW own cells, 150.4 mW macros
+     - 0.448% / 0.462%
      - 2%
    * - partition sign-off, workload power (release 2.0)
      - 10.8 mW
      - 0.0044% / 0.0048%
      - 1%
-   * - own check on the partition, vectorless at ss (release 2.0)
+   * - own check on the partition, vectorless at ss (release 10.0)
      - 28.0 mW
      - 0.0092% / 0.0101%
      - 1%
 
 Note that the two shares already add up to the whole 3%, so the budget leaves
 the chip's own grid nothing in front of the feed points. With the drops
-measured so far the block uses at most 0.52% (top and partition together,
-the vectorless figures), and the chip grid could take up to about
-2.48% at the feed points. That margin holds for this layout and power only. A fixed share
+measured so far the block uses at most 0.48% (top and partition together,
+the vectorless figures of release 10.0), and the chip grid could take up to
+about 2.52% at the feed points. That margin holds for this layout and power only. A fixed share
 for the chip's grid needs the block's limits to be lowered first.
 
 SRAMs
@@ -579,80 +578,71 @@ partition, inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs load
      - top's hit registers below the slice
      - input 1.2 ns
      - input 1.2 ns
-     - +4.576 / +0.440
+     - +4.266 / +0.415
    * - ``hit_first``
      - top, near the row centre
      - input 2.8 ns
      - input 2.8 ns
-     - +5.300 / +0.682
+     - +4.721 / +0.768
    * - ``rst_n``
      - top's core reset synchronizer
      - input 2.8 ns
      - input 2.8 ns
-     - +5.343 / +0.626 (shift setup +1.463)
+     - +5.012 / +0.584
    * - ``cfg_threshold``, ``cfg_stretch``
      - control registers
      - input 2.8 ns
      - input 2.8 ns
-     - +4.998 / +1.060
+     - +5.887 / +1.002
    * - ``dead_west_in``, ``dead_east_in``
      - neighbouring slice
      - input 3.2 ns
      - input 3.2 ns
-     - +3.547 / +0.990
+     - +3.032 / +0.914
    * - ``dead_west_out``, ``dead_east_out``
      - neighbouring slice
      - output 10.1 ns
      - output 10.1 ns
-     - +3.547 / +0.990
+     - +3.032 / +0.914
    * - ``candidate0``, ``candidate1``
      - ``candidate_merge``
      - output 10.4 ns
      - output 10.4 ns
-     - +0.049 / +0.340
+     - +0.416 / +0.270
    * - ``scan_in``
      - top's pins
      - input 7.6 ns
      - input 18.0 ns
-     - +2.034 / +0.123
+     - +1.865 / +0.126
    * - ``scan_out``
      - top's pins
      - output 8.2 ns
      - output 18.0 ns
-     - +1.278 / +0.557
+     - +1.651 / +0.539
 
 The slack column is the worst of the four instances in ``func``, setup at ss
-and hold at the worse of ss and ff, from flat timing of closure run 2 (the
-partition of release 2.0, the same as at ea855f7, and the top of 70dbb5a).
-Every port of every instance meets both in both modes.
+and hold at the worse of ss and ff, from flat timing of release 10.0 (the
+partition of release 8.0 and the top of 478cb8f). Every port of every instance
+meets both in both modes.
 
 The partition's timing views are written for a transition at its clock pin
-of 0.80 ns at ss, 0.53 ns at tt and 0.38 ns at ff, 5 to 8% over the most that
-a routed top has delivered there (0.764, 0.495 and 0.353 ns on ``u_slice0``
-in the run of f1eecb8; ``u_slice0`` shares one leaf with ``u_slice1`` across
-the partition row). The top's views stage fails where its tree gives a
-partition more; it did so in the run of f1eecb8, against the 0.75, 0.5 and
-0.35 ns that the views were written for until 0085d67. On ``u_slice2`` and
-``u_slice3``, whose pins get 0.27 to 0.34 ns at ss, the views are late by
-about 0.2 ns on every output against the partitions' cells timed in place. Views with an ideal edge
-had hidden 0.30 ns of the partition's clock-to-output at that transition, so
-that flat timing of release 3.0 missed the candidate outputs' setup by 0.093
-ns while the top's own timing had +0.112 ns. The top's clock trees are still
-built against views with an ideal edge, which the partition writes beside
-these: on the others the tree builder put the hit input registers 1.07 ns
-after the mean at ss, against the 0.5 ns that the port registers are held to.
-So the partitions' registers are clocked about 0.3 ns later than the tree
-aimed for, and the top's timing from the repair after the trees on, its
-sign-off and flat timing all see it (run record Partition clock pin
-transition). The budgets above did not change.
+of 0.22 ns at ss, 0.14 ns at tt and 0.10 ns at ff, a little over the most that
+release 10.0's routed top delivers there through the pin buffers (0.201, 0.125
+and 0.092 ns). The top's views stage fails where its tree gives a partition
+more. Until release 9.0 the pins were driven from shared leaves up to 874 um
+away, with up to 0.72 ns of edge at ss, and the views were written for 0.80,
+0.53 and 0.38 ns (run record Partition clock pin transition). The top's clock
+trees are built against views with an ideal edge, which the partition writes
+beside these, and the repair after the trees, sign-off and flat timing read the
+views for the pin's edge. The budgets above did not change.
 
 Limits
 ------
 
-The block is handed off before its sign-off is complete, so its views are
-good for floorplanning, pin and grid planning and early chip timing, not for
-tape-out. Every item open in the sign-off configuration's pending list is
-below with its figure and run.
+The top's sign-off is open on its die-area goal, so the block is not
+signed off for tape-out. Its views are good for floorplanning, pin and grid
+planning and chip timing. Every item open in the sign-off configuration's
+pending list is below with its figure and run.
 
 .. list-table::
    :header-rows: 1
@@ -661,55 +651,23 @@ below with its figure and run.
      - figure
      - run
    * - top utilization
-     - 22.3% of the area outside the macro rows, against 44%
-     - release 9.0, routed check (21.8% in release 8.0)
+     - 22.6% of the area outside the macro rows, against 44%
+     - release 10.0, routed check (22.3% in release 9.0)
    * - outline
      - 2,952.7 x 1,283.8 um, 2.30:1 against about 2:1
      - Top-level first route, 66f3c20 (unchanged since)
    * - die area
      - 3,790,846 um2 against at most 3,251,000 um2
-     - release 8.0 sign-off, kept by the board mask ECO
+     - release 10.0 sign-off (the same outline since release 3.0)
 
-The board mask ECO's sign-off on its recorded build passed every check but
-the die-area goal (31 passed): setup +0.073 ns (``u_slice3`` into the
-candidate merge, ``func`` at ss) and hold +0.007 ns (``readout_ready`` into the
-stream slice at ff), with equivalence to the patched RTL and no start cell
-moved or removed (run record Board mask ECO). Its flat timing met setup and
-hold in both modes (setup +0.214 ns in ``func`` at ss, hold +0.008 ns at ff),
-and its partition channels carry 45, 55 and 44 signal nets. The ``readout_ready``
-figure is the one that the chip must watch, as in release 8.0.
-
-Release 8.0's top sign-off passed every check but the die-area goal (30
-passed, the record included): setup +0.084 ns and hold +0.009 ns, at every
-corner and in both modes. The hold figure is on ``readout_ready`` into the
-stream slice at ff, so the chip must keep that input's minimum delay at or
-above the budget's 0 ns. Flat timing of release
-8.0, with the partitions' cells timed in place, met setup and hold in both
-modes at ss and ff (setup +0.231 ns in ``func`` at ss, hold +0.009 ns at
-ff), and every port of every instance met both. The top's own sign-off, on
-the partition views written for the clock pin's transition, is the more
-pessimistic of the two on the candidate outputs (above). The partition is
-signed off (``SIGNOFF PASS``) in the same run. The partition channels carry
-45, 51 and 44 signal nets against the plan's 64: the top's global route
-stage takes part of the record through channel 0-1 and part of the stream
-round the partition row's east end with repeaters placed there (run record
-Top-level channel traffic). The shift-mode reset path and the
-four-state run's unknowns of release 1.0 are closed (the partition's
-balanced reset tree; the read sequencer's reset, Correlator design review,
-I7). The stream leaves through a register slice, so ``readout_ready`` keeps
-its full 5.6 ns budget.
-
-Other limits of the views:
-
-* The mode SDCs source the sign-off tool's SDC library for
-  ``at_mean_arrival``, which names the register nearest a clock's mean arrival
-  as the reference pin of each budget. A tool without that library can use
-  ``-clock`` alone, with the mean arrival of the clock table added to every
-  input delay and taken from every output delay.
-* The block's Liberty is a timing model of the routed top at one corner each.
-  It contains the partitions' and SRAMs' timing, and so shares the SRAM
-  estimates above.
-* The slack of the paths between ``clk`` and ``axi_clk`` is reported only
-  among each group's worst paths, where the worst setup path into
-  ``axi_clk`` has +3.711 ns at ss (flat timing of 66f3c20). The paths from
-  ``axi_clk`` into the core are not listed on their own.
+Release 10.0's top sign-off passed every check but the die-area goal (30
+passed): setup +0.280 ns (``readout_ready`` into the stream slice, ``func`` at
+ss) and hold +0.061 ns (the coincidence into the hit input's registers at ff),
+at every corner and in both modes. Flat timing, with the partitions' cells
+timed in place, met setup and hold in both modes at ss and ff (setup +0.416 ns
+in ``func`` at ss, hold +0.061 ns at ff), and every port of every instance met
+both. The partition is signed off (``SIGNOFF PASS``) in the same run. The
+partition channels carry 28, 55 and 55 signal nets against the plan's 64. The
+``readout_ready`` input has the least setup slack of the block's ports, 0.280
+ns with its 5.6 ns budget, so the chip must keep its arrival within that
+budget.

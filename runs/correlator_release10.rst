@@ -5,8 +5,8 @@ Release 10.0 builds the top again from RTL that holds the board mask, with a
 clock buffer at each partition clock pin, repair against both port references
 and 46 spare groups (Correlator plan, Release 10.0 build). The partition is
 release 8.0's database. This record covers the tree trials on the first
-placement, the first full build, the release attempt that the tree stage
-stopped, and the release build.
+placement, the first full build, the release attempts that stopped, and the
+release build.
 
 Partition clock pins
 --------------------
@@ -212,3 +212,197 @@ pin it gives a diode ``PLACED``, though it was fixed. None had moved
 after the global-route antenna rounds legalizes a placed cell that it did not
 lock. The flow now fixes every spare cell again after each antenna repair, at
 global route, detailed route and in the ECO rounds (478cb8f).
+
+Release build
+-------------
+
+The release (478cb8f) built the partition and the top from a clean checkout
+with an empty ``build/`` and signed both off in 12,284 s (release notes,
+Release 10.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - partition build
+     - 1,316 s; ``SIGNOFF PASS pattern_finder: 29 passed`` (setup +0.284 ns,
+       hold +0.062 ns, record passed)
+   * - tree
+     - 107 trim cells; furthest port register +0.399 ns from the mean at ss
+       and +0.142 ns at ff (``u_hit_input/_1775_``), bound 0.45 ns
+   * - repair after the trees
+     - functional setup -0.080 ns and ff hold -0.306 ns before, +0.154 and
+       +0.050 ns after
+   * - global route
+     - +0.360 / +0.041 ns, 219 s; each of its three antenna rounds left 24
+       or 25 spare cells placed, which were fixed again
+   * - detailed route
+     - 0 violations in 36 iterations, 99 antenna nets, 6,855 s
+   * - first ECO round
+     - 393 cells (274 diodes, 116 hold buffers, 3 split repeaters); the first
+       route session stopped with DRT-1231 on
+       ``u_coincidence/_1508_/RESET_B``, and the second routed with 0
+       violations in 17 iterations
+   * - second ECO round
+     - 26 cells (12 diodes, 14 hold buffers), 0 violations
+   * - third to fifth rounds
+     - nothing to repair (0 antenna nets, ff hold +0.061 ns, functional setup
+       +0.231 ns)
+   * - top build in all
+     - 9,912 s, beside the partition's sign-off
+
+Partition clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+Each pin's driver, its distance from the pin, the edge at the pin and the
+clock arrival there, from the routed top's hand-off parasitics (``make
+clock-pins``). Release 8.0's figures come from its routed top (155e425), which
+release 9.0 kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - release 8.0 driver, distance
+     - release 8.0 edge ss / tt / ff (ns)
+     - release 8.0 arrival ss / tt / ff (ns)
+     - release 10.0 driver, distance
+     - release 10.0 edge ss / tt / ff (ns)
+     - release 10.0 arrival ss / tt / ff (ns)
+   * - ``u_slice0``
+     - ``clkbuf_leaf_3_clk``, 873.6 um
+     - 0.718 / 0.460 / 0.332
+     - 2.824 / 1.587 / 1.048
+     - ``u_slice0_clock_pin8593``, 13.2 um
+     - 0.200 / 0.125 / 0.092
+     - 3.095 / 1.722 / 1.113
+   * - ``u_slice1``
+     - ``clkbuf_leaf_3_clk``, 133.9 um
+     - 0.704 / 0.448 / 0.324
+     - 2.793 / 1.565 / 1.032
+     - ``u_slice1_clock_pin8594``, 13.2 um
+     - 0.201 / 0.125 / 0.092
+     - 3.073 / 1.706 / 1.103
+   * - ``u_slice2``
+     - ``clkbuf_leaf_2_clk``, 179.6 um
+     - 0.276 / 0.170 / 0.122
+     - 2.902 / 1.594 / 1.053
+     - ``u_slice2_clock_pin8595``, 13.2 um
+     - 0.200 / 0.124 / 0.091
+     - 3.516 / 1.937 / 1.269
+   * - ``u_slice3``
+     - ``clkbuf_leaf_1_clk``, 395.2 um
+     - 0.329 / 0.209 / 0.149
+     - 2.957 / 1.628 / 1.077
+     - ``u_slice3_clock_pin8596``, 15.9 um
+     - 0.200 / 0.124 / 0.091
+     - 3.354 / 1.851 / 1.212
+
+Every driver is a ``clkbuf_16``. The pins now get a third to a quarter of
+their old edge, and ``clock_pin.tcl`` is written for 0.22, 0.14 and 0.10 ns.
+Their arrival is 0.15 to 0.61 ns later at ss than in release 8.0, the most
+on ``u_slice2``.
+
+Port registers of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock arrival at the port registers in ``func`` from flat timing (ns). The
+spread runs from the earliest to the latest port register of either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, corner
+     - top's registers, mean
+     - top's port registers, min / mean / max
+     - partitions' port registers, min / mean / max
+     - spread
+   * - release 8.0, ss
+     - 5.167
+     - 4.893 / 5.329 / 5.553
+     - 4.041 / 5.171 / 5.391
+     - 0.660 (release 9.0: 0.669)
+   * - release 10.0, ss
+     - 5.668
+     - 5.480 / 5.864 / 6.111
+     - 5.100 / 5.438 / 5.878
+     - 1.011
+   * - release 10.0, ff
+     - 2.064
+     - 1.976 / 2.141 / 2.224
+     - 1.841 / 1.974 / 2.155
+     - 0.383
+
+The pin buffers did not narrow the spread. The partitions' earliest port
+registers moved from 4.04 to 5.10 ns at ss, but the top's own leaves were
+delayed to balance against the later pins, so the top's registers moved by
+about 0.5 ns as well, and the trim left the latest top port register (a hit
+input register, 6.111 ns) 0.444 ns after the top's mean, close to the 0.45 ns
+bound of the tree stage and the 0.5 ns of sign-off. Every port still meets
+setup and hold in flat timing, with the partitions' cells timed in place.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+From each release's sign-off and own checks on the same flow of checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 8.0
+     - release 9.0 (the board mask edit)
+     - release 10.0
+   * - setup, worst of modes and corners (ns)
+     - +0.084
+     - +0.073
+     - +0.280
+   * - hold, worst (ns)
+     - +0.009
+     - +0.007
+     - +0.061
+   * - flat timing, ``func`` setup at ss / hold at ff (ns)
+     - +0.231 / +0.009
+     - +0.214 / +0.008
+     - +0.416 / +0.061
+   * - port register furthest from the mean at ss (ns)
+     - 0.388
+     - 0.389
+     - 0.444
+   * - mean ``clk`` arrival at the port registers at ss (ns)
+     - 5.244
+     - 5.259
+     - 5.667
+   * - partition clock pin edge at ss, worst (ns)
+     - 0.718
+     - 0.718
+     - 0.201
+   * - power, workload at tt (mW)
+     - 120.87 (clock 10.28)
+     - 120.96 (clock 10.30)
+     - 121.13 (clock 10.82)
+   * - placed cells of the top
+     - 16,407
+     - 17,068
+     - 17,359 (644 spare)
+   * - wire length (um)
+     - 1,555,339
+     - 1,585,919
+     - 1,534,993
+   * - DRC, routing violations, antenna nets
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+
+What failed or went unchecked
+-----------------------------
+
+* The pin buffers' branches were not shortened by the buffer's delay (N1):
+  with the shortened branches the trial put the coincidence output registers
+  0.486 ns late, so the top's own leaves are later than in release 8.0 by
+  about 0.4 ns at ss, and the port register spread grew (above).
+* The furthest top port register is 0.444 ns from the mean at ss, 0.056 ns
+  inside sign-off's limit.
+* Release 8.0's pin figures come from its own routed top, with the same
+  scripts, not from this run.

@@ -619,3 +619,26 @@ Releases and the closure runs between them are described in
      - 
      - 
      - 
+   * - continuation of the third release 10.0 attempt
+       (:doc:`correlator_release10`)
+     - correlator
+     - 65138d0 to the route, fb445f8 on
+     - ECO rounds routed clean from their own sessions; top OPEN (goals),
+       30 passed; routed check failed on 25 spare flops left placed
+     - +0.280
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 197,870
+   * - release 10.0, ``make signoff`` from a clean checkout of 478cb8f
+       (:doc:`correlator_release10`)
+     - correlator
+     - 478cb8f
+     - 16 steps passed; partition PASS; top OPEN (goals, die area only), 30 passed, record written; own checks and negative cases pass
+     - +0.280
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 197,870

@@ -7,19 +7,56 @@ is ``make signoff`` of one commit from a clean checkout with an empty
 and the release 5.0 attempt stopped in its ECO rounds. The current status is
 in the README.
 
-Release 10.0 (not released)
----------------------------
+Release 10.0
+------------
 
-No ``make signoff`` of release 10.0 has finished. Three attempts from clean
-checkouts built the partition and signed it off (``SIGNOFF PASS
-pattern_finder: 29 passed``) and stopped in the top's build: df64ba9 at the tree
-stage (hit registers 0.488 ns after the mean, over the stage's 0.45 ns),
-8efd7d8 at global route (antenna repair stopped on a dont-touch spare tie net,
-ODB-0373), and 65138d0 in the first ECO round, whose incremental detailed
-route did not converge (about 2,450 violations after 18 iterations, stopped).
-The first build, d144f75, without spare cells or trim, routed and passed
-sign-off except port skew (run record Release 10.0 build). Release 9.0 stays
-the best signed state.
+``make signoff`` from a clean checkout of 478cb8f with an empty ``build/``, in
+12,284 s. Release 10.0 builds the top again from RTL that holds the board
+mask, with a clock buffer at each partition clock pin, a port register trim
+after the trees, repair against both port references and 46 spare cell groups
+(Correlator plan, Release 10.0 build; run record Release 10.0 build). The
+partition is release 8.0's database with views written for the new pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - partition build
+     - passed, 1,316 s
+   * - ``signoff run signoff/pattern_finder.toml``
+     - ``SIGNOFF PASS pattern_finder: 29 passed`` (setup +0.284 ns, hold +0.062
+       ns, as in release 8.0; record passed)
+   * - top build
+     - passed, 9,912 s, beside the partition's sign-off
+   * - ``signoff run signoff/correlator.toml --record``
+     - ``SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals``,
+       the die-area goal alone. Setup +0.280 ns (``readout_ready`` into the
+       stream slice, ``func`` at ss), hold +0.061 ns (the coincidence into the
+       hit input's registers at ff), furthest port register 0.444 ns from the
+       mean at ss, power 121.13 mW, IR 0.285%, 17,359 cells, 0 DRC, LVS and
+       antenna faults; the final netlist matched the RTL (``rtl``) and the synthesized netlist (``equiv``); stuck-mask fault caught;
+       figures written to ``runs/signoff.csv``
+   * - own checks
+     - flat timing setup ``func`` ss +0.416 ns, ``shift`` ss +1.213 ns, hold at
+       ff +0.061 ns, every partition port met; channels 28, 55 and 55 against
+       64; spare groups 142.3 um at most (93.7 um by the merge, coincidence and
+       readout registers); 24 chains flushed; every negative case rejected
+   * - totals
+     - ``signoff: 16 passed, 0 failed``
+
+A second run of the top's sign-off on that build, without ``--record``,
+gave ``SIGNOFF OPEN correlator (not signed off): 31 passed; open: goals``,
+with ``record`` passing against the recorded figures. The hand-off (``make
+handoff`` on that build) wrote 23 files with the tree at
+478cb8f clean, the top's sign-off OPEN and the partition's PASS.
+
+Four earlier attempts stopped: df64ba9 at the tree stage (hit registers 0.488
+ns after the mean), 8efd7d8 at global route (antenna repair on a dont-touch
+spare tie net), 65138d0 in the first ECO round (a second detailed route in the
+session that had met DRT-1231), and that attempt's continuation at fb445f8 in
+its routed check (spare flops left placed by antenna repair). The release
+commit fixes both of the last two.
 
 Release 9.0
 -----------

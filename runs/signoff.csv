@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_cycles_per_crossing,2
 correlator,bench_latency_cycles,13
-correlator,cell_area_um2,189991
+correlator,cell_area_um2,197870
 correlator,core_area_um2,3.79085e+06
 correlator,die_area_um2,3.79085e+06
-correlator,excepted_endpoints,1288
+correlator,excepted_endpoints,1246
 correlator,exceptions,8
-correlator,hold_slack_ns,0.009188
+correlator,hold_slack_ns,0.060542
 correlator,max_delays_ns,12.475
 correlator,period_ns,12.475
-correlator,power_mw,120.874
-correlator,setup_slack_ns,0.083755
-correlator,synth_cells,8396
-correlator,timed_endpoints,13990
-correlator,wire_length_um,1.55534e+06
+correlator,power_mw,121.127
+correlator,setup_slack_ns,0.279629
+correlator,synth_cells,8874
+correlator,timed_endpoints,14014
+correlator,wire_length_um,1.53499e+06
 correlator_eco,bench_cycles_per_crossing,2
 correlator_eco,bench_latency_cycles,13
 correlator_eco,cell_area_um2,194353

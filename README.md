@@ -18,97 +18,94 @@ level `correlator`.
 
 ![Routed top level: SRAM row, partition row, strips](doc/layout.png)
 
-The picture is the routed top level of the run of f867895, whose databases
-release 8.0 repeats, drawn by
-`make layout-picture` with `scripts/layout_picture.tcl` and
+The picture is the routed top level of release 10.0 (the release run of
+478cb8f), drawn by `make layout-picture` with `scripts/layout_picture.tcl` and
 `scripts/layout_picture.py`. It shows the four SRAMs in MY/R0 facing pairs
 across the top, the four partitions in one R0 row below them, the soft-blocked
 channels (cream), and the top's own cells coloured by unit: trigger path
 (green) in the south strip, record buffer and readout (blue) in the band,
 control registers (orange) in the north strip, buffers, diodes and the clock
-tree (red). Spare cell groups are drawn in magenta on release 10.0's picture.
+tree (red), and the 46 spare cell groups (magenta).
 
 ## Targets and results
 
+Figures are from release 10.0's run unless the last column names another.
 Runs named by release or closure run are described in the release notes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.073 ns (sign-off, worst of both modes and all corners; +0.084 ns in release 8.0) | release 9.0 |
-| hold at ff (and ss, tt) | at least 0 | partition +0.062 ns at ff; top +0.007 ns at ff (`readout_ready` into the stream slice; +0.009 ns in release 8.0), met at every corner | release 9.0 |
-| partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | partition sign-off |
-| top, routed | DRC, LVS and antenna clean | clean, with the ECO's 585 cells | release 9.0 |
-| flat timing, both levels with their parasitics | at least 0 | setup `func` ss +0.214 ns, `shift` ss +1.525 ns, hold at ff +0.008 ns (release 8.0: +0.231, +1.593, +0.009 ns) | release 9.0, flat-timing on the ECO's database |
-| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (top 0.283% at 120.96 mW); own check with vectorless power: top 0.486%, partition 0.010% | release 9.0 |
+| core clock, setup at ss 1.60 V 100 C, max RC, 5% OCV | 12.475 ns, WNS at least 0 after routing | partition +0.284 ns; top +0.280 ns (sign-off, worst of both modes and all corners, `readout_ready` into the stream slice; +0.073 ns in release 9.0) | release 10.0 |
+| hold at ff (and ss, tt) | at least 0, and 0.03 ns at the top (goal) | partition +0.062 ns; top +0.061 ns (coincidence into the hit input's registers; +0.007 ns in release 9.0), met at every corner | release 10.0 |
+| port registers' clock arrival | within 0.5 ns of the mean at ss | 0.444 ns (`u_hit_input`, 658 port registers; 0.389 ns in release 9.0) | release 10.0, sign-off `clocks` |
+| partition clock pins | edge at most 0.30 ns at ss, a buffer within 50 um | 0.201 / 0.125 / 0.092 ns at ss / tt / ff, `clkbuf_16` at 13.2 to 15.9 um (release 8.0: up to 0.718 ns, from leaves 134 to 874 um away) | release 10.0, `clock-pins` |
+| partition, routed | DRC, LVS and antenna clean | clean, and every sign-off check passes | release 10.0, partition sign-off |
+| top, routed | DRC, LVS and antenna clean | clean | release 10.0 |
+| flat timing, both levels with their parasitics | setup at least 0, hold at least 0.03 ns at ff | setup `func` ss +0.416 ns, `shift` ss +1.213 ns, hold at ff +0.061 ns (release 9.0: +0.214, +1.525, +0.008 ns) | release 10.0, flat-timing |
+| static IR drop | 1% partition, 2% top | sign-off at the workload's power passes at both levels (top 0.285% at 121.13 mW); own check with vectorless power: top 0.462%, partition 0.010% | release 10.0 |
 | latency, last beat to stub at the pins | at most 15 cycles | 13 cycles | bench, all runs |
 | throughput | one crossing per 2 cycles | 2.000 cycles per crossing | bench, workload |
-| partition utilization (routed) | 50% | 49.9% | run record Partition first route |
-| top utilization (routed) | 44% | 22.3% of the area outside the macro rows (21.8% in release 8.0) | release 9.0, routed-check; run records Top-level data-flow placement and Top-level wiring out of the strips for the attempts |
+| partition utilization (routed) | 50% | 49.9% | release 10.0, routed-check |
+| top utilization (routed) | 44% | 22.6% of the area outside the macro rows (22.3% in release 9.0) | release 10.0, routed-check; run records Top-level data-flow placement and Top-level wiring out of the strips for the attempts |
 | die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 2.0 |
-| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 45, 55 and 44 signals against 64 (45, 51 and 44 in release 8.0) | release 9.0, routed-check; run records Top-level channel traffic and Board mask ECO |
+| channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 28, 55 and 55 signals against 64 (45, 55 and 44 in release 9.0) | release 10.0, routed-check |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | run record Top-level first route |
-| partition size | about 17,000 cells | 15,749 synthesized, 17,350 routed (PATTERNS = 7) | run record Trial synthesis for PATTERNS, partition sign-off |
-| top's own size | about 15,000 cells | 8,396 synthesized, 16,607 routed (with the antenna diodes); the patched RTL of release 9.0 8,874 synthesized | closure run 2; release 9.0 |
-| placed cells in all | about 83,000 | 81,911 (taps aside) | run record Top-level first route |
-| coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100% | release 2.0 sign-off runs |
-| mutants caught (all / control) | at least 85% / 70% | release 9.0 (ECO's patched bench) 100% / 100%; release 8.0's top 100% / 100%; pattern_finder 100% / 100% | release 9.0 and release 8.0 sign-off runs |
-| scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (380, and 385 with the ECO's hold) and 1 on axi_clk (75); all 24 flush in simulation | release 9.0, scan-shift on the ECO's database |
-
-## Layout of the repository
+| partition size | about 17,000 cells | 15,749 synthesized, 17,456 placed (PATTERNS = 7) | run record Trial synthesis for PATTERNS, partition sign-off |
+| top's own size | about 15,000 cells | 8,874 synthesized, 17,359 placed (with 644 spare cells, the trees and the antenna diodes) | release 10.0 |
+| placed cells in all | about 83,000 | 87,183 (taps aside) | release 10.0, routed-check |
+| spare cells | about 3% of the top's cells, a group within 150 um of every top register | 46 groups of 14; 142.3 um at most, 93.7 um by the merge, coincidence and readout registers (at most 100 um) | release 10.0, routed-check |
+| coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100% | release 10.0 |
+| mutants caught (all / control) | at least 85% / 70% | correlator 100% / 100%, pattern_finder 100% / 100% | release 10.0 |
+| scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (381 at most) and 1 on axi_clk (75); all 24 flush in simulation | release 10.0, scan-shift |
 
 ## Status
 
 Release 10.0 is a new build of the top from RTL that holds the board mask, with
 a clock buffer at each partition clock pin, a port register trim after the
 trees, repair against both port references and 46 spare cell groups
-(Correlator plan, Release 10.0 build). It is not released. Release 9.0
-(67c7b98, release notes) stays the best signed state: the partition signed
-off, the top open on its die-area goal alone, and `make signoff` at that
-commit rebuilds it.
+(Correlator plan, Release 10.0 build). Its release run is `make signoff` from a
+clean checkout of 478cb8f with an empty `build/`, in 12,284 s. The
+partition is signed off, and the top is open on its die-area goal alone
+(release notes, Release 10.0).
 
-| run | result |
+| step | result |
 |---|---|
-| first build, d144f75 (no spares, no trim) | routed with 0 violations; sign-off `SIGNOFF FAIL`, 27 passed: port skew 0.576 ns at ss (at most 0.5), and `lvs`, `levels` and `record`, which needed the partition's own run and a new record; setup +0.459 ns, hold +0.061 ns, flat timing setup +0.571 ns and hold +0.061 ns at ff |
-| `make signoff` of df64ba9 | partition `SIGNOFF PASS pattern_finder: 29 passed`; top stopped at the tree stage (hit registers +0.488 ns) |
-| `make signoff` of 8efd7d8 | partition PASS; top stopped at global route (antenna repair on a dont-touch spare tie net) |
-| `make signoff` of 65138d0 | partition built; top routed with 0 violations, then its first ECO round's incremental route stood at about 2,450 violations after 18 iterations and the run was stopped |
+| partition build | passed, 1,316 s |
+| `signoff run signoff/pattern_finder.toml` | `SIGNOFF PASS pattern_finder: 29 passed` (record passed) |
+| top build | passed, 9,912 s (detailed route 6,855 s, the five ECO rounds 2,184 s) |
+| `signoff run signoff/correlator.toml --record` | `SIGNOFF OPEN correlator (not signed off): 30 passed; open: goals` (the die-area goal), record written to `runs/signoff.csv` |
+| own checks and negative cases | scan-shift, four-state, flat-timing, ir-drop and routed-check passed, and each rejected its bad input; tree-check-negative passed; clock-pins reported |
+| in all | `signoff: 16 passed, 0 failed` |
+
+A second run of the top's sign-off on the release's build, without
+`--record`, compared every figure with the committed record: `SIGNOFF OPEN correlator
+(not signed off): 31 passed; open: goals`, with `record` passing (17 of 17
+items).
 
 Known weaknesses and open items:
 
-* No sign-off of release 10.0's top, so none of its own checks, its hand-off
-  views or its layout picture exist yet. The first ECO round's routing problem
-  on the spare-cell build is not understood (run record Release 10.0 build).
 * The builder balances the top's registers against the partitions behind the
-  pin buffers by delaying the top's own leaves (about 0.37 ns at ss on the
-  placed trial), not by shortening the pins' branches, so the top's leaves do
-  not keep release 8.0's latency.
+  pin buffers by delaying the top's own leaves, not by shortening the pins'
+  branches. The top's mean clock arrival at ss is 5.667 ns against 5.244 ns in
+  release 8.0, and the port registers of both levels now spread over 1.011 ns
+  at ss in flat timing (0.660 ns in release 8.0), so the pin buffers did not
+  narrow the spread (run record Release 10.0 build).
 * The partition's bench list is locked, so the new runs (`threshold_one`,
   `dead_neighbours`, `stretch_probes`) are chained only in the top's bench.
-  A second and a third mutant draw (`--seed 2`, `--seed 3`) of the top were
-  tried beyond the required draw. Seed 2's three survivors are answered, and
-  seed 3 left four unanswered: a rank comparison in slice 2's best-two stage,
-  a term of the merge's second-candidate selection, slice 1's `stage_enable`
-  losing its reset, and bit 0 of the saturated records-written counter.
+* A third mutant draw of the top (`--seed 3`) beyond the required one left
+  four survivors. Two are caught by checks added to `ranking` and `readout`
+  after the release commit (3e28b10, 3c98534), and two change no output under
+  any input that the interface allows (Correlator plan, Verification). The
+  release run's bench, coverage and mutant figures are from the bench without
+  those checks. With them, `signoff run --only` gave every bench run passing,
+  coverage unchanged at 99.69% / 99.57%, the required draw 30 of 30 and 20 of
+  20, and the third draw 28 of 30 and 20 of 20.
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
-* The die area, utilization and outline rows in `signoff/pending` stand as in
-  release 9.0. The locked 12.475 ns maximum delay also binds the resets in
-  shift mode, and the 44% utilization goal and the 2:1 outline cannot both
-  hold with this macro row.
-
-## Layout of the repository
-
-## Status
-
-Release 10.0 is a new build of the top from RTL that holds the board mask, with
-a clock buffer at each partition clock pin, a port register trim after the
-trees, repair against both port references and 46 spare cell groups
-(Correlator plan, Release 10.0 build). Its release run is not finished, so
-release 9.0 (67c7b98, release notes) is the best signed state: the partition
-signed off, the top open on its die-area goal alone. The first build of
-release 10.0 (d144f75, run record Release 10.0 build) failed sign-off on port
-skew (0.576 ns at ss against 0.5), which the trim addresses.
+* The die area, utilization and outline rows in `signoff/pending` stand. The
+  locked 12.475 ns maximum delay also binds the resets in shift mode, and the
+  44% utilization goal and the 2:1 outline cannot both hold with this macro
+  row.
 
 ## Layout of the repository
 
@@ -152,8 +149,8 @@ The top's stages after placement are these:
 | `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, and the bound of 0.45 ns on the port registers at ss and ff |
 | `6_cts` | repair after the trees, on the views written for the pin's edge, with every `clk` port timed against the harder of the top's and the flat mean arrival |
 | `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic) |
-| `8_route` | detailed route, about 45 minutes on eight threads |
-| `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO) |
+| `8_route` | detailed route, about 115 minutes on eight threads (6,855 s in release 10.0) |
+| `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO). Each round's detailed route runs in a session of its own, again after a pin without an access point (Correlator plan, ECO rounds) |
 | `9_final` | fill and GDS |
 
 The hand-off views of each level are the GDS (`build/LEVEL/9_final.gds`), the
@@ -211,3 +208,5 @@ Alone on the machine, from a clean clone at 33618ea with an empty `HOME`,
 set the time (106 s of partition placement and 336 s for the top's placement
 in the floorplan check); the top's function lane took 339 s and the
 partition's 271 s. Release 9.0's CI took 2,363 s, beside its release run.
+At 8b5c5bb, from a clean clone with an empty `HOME`, held to six cores beside
+release 10.0's run, it passed in 802 s.
