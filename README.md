@@ -209,4 +209,7 @@ set the time (106 s of partition placement and 336 s for the top's placement
 in the floorplan check); the top's function lane took 339 s and the
 partition's 271 s. Release 9.0's CI took 2,363 s, beside its release run.
 At 8b5c5bb, from a clean clone with an empty `HOME`, held to six cores beside
-release 10.0's run, it passed in 802 s.
+release 10.0's run, it passed in 802 s. At 06d8271, alone on the machine,
+`.ci/run` from a clean clone with an empty environment and `HOME` ended
+`ci: 9 passed, 0 failed` in 623 s (the top's bench lane 540 s, with the
+checks added to `ranking` and `readout`).
