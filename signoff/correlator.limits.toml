@@ -1,7 +1,7 @@
 # Correlator top level: the specification's targets
 kind = "block"
 kit = "sky130hd"
-cells = 30000                      # top's own cells: twice the 15,000 estimate
+cells = 15000                      # top's own cells, the specification's estimate
 
 [timing]
 max_delay_ns = 12.475              # bound on the asynchronous reset inputs

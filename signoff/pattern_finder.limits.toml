@@ -1,7 +1,7 @@
 # Pattern finder partition: the specification's targets
 kind = "block"
 kit = "sky130hd"
-cells = 34000                      # twice the 17,000 estimate
+cells = 17000                      # the specification's estimate
 
 [timing]
 max_delay_ns = 12.475
