@@ -203,7 +203,8 @@ Hit stretch
 
 Each hit is held for ``S`` crossings, where ``S`` is 1 to 4 (field
 ``stretch + 1``). The stretched hit in crossing ``N`` is the OR of the hits in
-crossings ``N - S + 1`` to ``N``.
+crossings ``N - S + 1`` to ``N``. ``S`` is the stretch in force in crossing
+``N``, so a change also applies to hits already held.
 
 Patterns
 ~~~~~~~~
@@ -428,7 +429,7 @@ Each crossing ``N`` leaves a 128-bit record at buffer address ``N mod 512``:
 A merged candidate is ``{valid, layers[2:0], pattern[3:0], key[7:0]}`` with an
 absolute key, all zero when invalid.
 
-The record of crossing ``N`` is written within 8 crossings of ``N`` and
+The record of crossing ``N`` is written at the end of its cycle 15 and
 overwritten by the record of crossing ``N + 512``. The *written window* at a
 given time is the set of crossings whose record has been written since the
 last core reset and not overwritten since. A record is in the written window
@@ -442,18 +443,24 @@ An accepted ``l1a`` stores its crossing ``A``, the start crossing
 ``A - L mod 4096`` and the window ``W`` in a queue of 16 entries. Only these
 stored values are used for its packet, so a later change of the latency or
 window register, or a control reset, does not affect a queued accept. An
-accept that finds 16 entries queued is dropped. The drop increments the count
-carried in the next header (saturating at 255), increments the status counter
-``dropped`` (saturating at 65535) and sets the sticky ``overflow`` flag.
+accept that finds 16 entries queued is dropped. The packet being sent keeps its
+entry until its trailer is sent, so it counts towards the 16 and towards
+``queue_level``.
+
+A drop increments the count carried in the next header (saturating at 255),
+increments the status counter ``dropped`` (saturating at 65535) and sets the
+sticky ``overflow`` flag. A drop in the cycle in which a header starts is
+carried by that header or the next, never by both.
 
 Packets
 ~~~~~~~
 
 Each queued accept produces one packet: a header, the ``W`` records in crossing
 order (words 0 to 3 of each) and a trailer. ``readout_last`` is high with the
-trailer only. The stream follows the valid and ready rule: a word is taken in a
-cycle in which ``readout_valid`` and ``readout_ready`` are both high, and while
-``readout_valid`` is high without ``readout_ready`` the word and
+trailer only. ``readout_last``, like ``readout_data``, has a meaning only while
+``readout_valid`` is high. The stream follows the valid and ready rule: a word
+is taken in a cycle in which ``readout_valid`` and ``readout_ready`` are both
+high, and while ``readout_valid`` is high without ``readout_ready`` the word and
 ``readout_last`` hold. Packets leave in accept order. The stream's pins are
 driven from registers, and ``readout_ready`` goes only into registers beside
 its pin, so the receiver may take the stream's words in every cycle.
@@ -470,8 +477,8 @@ its pin, so the receiver may take the stream's words in every cycle.
    * - 11:9
      - record count ``W``
    * - 8
-     - error: a record of the packet was outside the written window when the
-       header was sent
+     - error: a record of the packet was outside the written window at a time
+       between the accept and the taking of the header
    * - 7:0
      - accepts dropped since the previous header (saturating at 255)
 
@@ -501,13 +508,14 @@ that was cut short has no trailer, and the next packet starts with its header.
 Legal settings
 ~~~~~~~~~~~~~~
 
-The accept latency ``L`` is legal from 16 to 255 crossings. At 16 every record
-of a packet has been written before its accept, because records are written
-within 8 crossings. At 255 a packet at the back of a full queue waits for the
-packet being sent and the 15 ahead of it, at most 16 packets of 15 crossings
-each with ``readout_ready`` high, and is still read before its first record is
-overwritten (``255 + 240 + 15 < 512``). The record window ``W`` is legal from
-1 to 7.
+The accept latency ``L`` is legal from 16 to 255 crossings. At 16 the last
+record that a packet can ask for, crossing ``A - 10`` with a window of 7, is
+written at the end of cycle -5 of crossing ``A``, before ``l1a`` is sampled in
+cycle -1. At 255 a packet at the back of a full queue waits for the 15 packets
+ahead of it, the one being sent among them. That is at most 15 packets of 15
+crossings each with ``readout_ready`` high, and the packet is still read
+before its first record is overwritten (``255 + 225 + 15 < 512``). The record
+window ``W`` is legal from 1 to 7.
 
 Control registers
 -----------------
@@ -617,11 +625,13 @@ Access rules:
   unchanged. For ``TRIGGER`` that includes ``board_enable``.
 * Writing 1 to ``STATUS`` bit 0 clears ``phase_error``. Writing 1 to bit 1
   clears ``overflow`` and ``dropped``. An event in the same cycle as the clear
-  wins, so the flag stays set.
-* ``STATUS`` and ``CROSSING`` belong to the core. While the core is in reset,
-  a read of either answers SLVERR with data zero, and a write to ``STATUS``
-  answers SLVERR and does nothing. Their reset values apply once the core reset
-  ends.
+  wins, so the flag stays set, and a drop in that cycle leaves ``dropped``
+  at 1.
+* ``STATUS`` and ``CROSSING`` belong to the core. A read of either returns the
+  core's values of the last ``clk`` cycle of its handshake, and answers SLVERR
+  with data zero if the core is in reset in that cycle. A write to ``STATUS``
+  while the core is in reset answers SLVERR and does nothing. Their reset
+  values apply once the core reset ends.
 * A write to ``ID`` or ``CROSSING`` answers OKAY and does nothing.
 * Any other address answers DECERR, reads with data zero, and writes change
   nothing.
@@ -725,25 +735,26 @@ Requests that meet
    * - a write and a read of one register accepted in the same cycle
      - the read returns the value from before the write
    * - a write to a configuration register while crossings are in flight
-     - crossings whose beat 0 is at the pins after the write response use
-       the new value in every unit, and crossings whose correlated stubs were
-       at the pins before the write handshake used the old one. A crossing
-       that is in the pipeline during the write may see either value at each
-       unit, because each unit reads the register as the crossing passes it
+     - crossings whose beat 0 is at the pins in a cycle that begins at least
+       two ``clk`` cycles after the ``axi_clk`` edge that ends the write's
+       handshake use the new value in every unit, and crossings whose
+       correlated stubs were at the pins before the write handshake used the
+       old one. A crossing that is in the pipeline during the write may see
+       either value at each unit, because each unit reads the register as the
+       crossing passes it
    * - a write to ``board_enable`` while crossings are in flight
      - it applies from one crossing boundary on, to both beats, as given
        under Board mask
    * - a ``STATUS`` clear in the same cycle as a new event
-     - the event wins
+     - as given under Access rules
    * - ``l1a`` during a core reset
      - ignored, and not counted as dropped
    * - ``l1a`` when the queue is full
      - dropped and counted, as above
    * - a record read in the crossing in which its address is written
-     - the read returns the new record; if that record is not the one asked
-       for, the trailer's error flag is set
+     - as given under Packets
    * - a status read during a core reset
-     - SLVERR, data zero
+     - as given under Access rules
    * - a configuration write during a core reset
      - taken normally; the core uses the value once it leaves reset
 
@@ -784,6 +795,10 @@ value. Each reset must be held low for at least 100 ns (8 ``clk`` cycles,
      - everything above
      -
      - as for each
+
+After a core reset, ``correlated_stub`` reads zero until the stubs of crossing
+0, and a partition's candidates and ``dead_*_out`` read zero until those of its
+crossing 0.
 
 The synchronized reset asserts at the second rising edge of the domain's clock
 after the pin falls, when the pin falls at least a setup time before the first

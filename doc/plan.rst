@@ -275,12 +275,12 @@ a window of 7. Records are written within 8 crossings, so that record is in the
 buffer by the accept when ``L`` is at least 14, and the floor of 16 leaves two
 crossings of margin. At the high end, a packet is at most 30 words (the header,
 seven records of four words and the trailer), which is 15 crossings at one
-word per cycle. An accept at the back of a full queue waits for the packet
-being sent and the 15 queued ahead of it, at most 16 x 15 = 240 crossings. Its
-first record, crossing ``A - L``, is overwritten by crossing ``A - L + 512``.
-Counting its own packet's 15 crossings as well, the packet is read in time when
-``L + 240 + 15`` is below 512, that is up to ``L`` = 256, and the 8-bit
-register stops at 255.
+word per cycle. An accept at the back of a full queue waits for the 15 packets
+ahead of it, the one being sent among them, at most 15 x 15 = 225 crossings.
+Its first record, crossing ``A - L``, is overwritten by crossing
+``A - L + 512``. Counting its own packet's 15 crossings as well, the packet is
+read in time when ``L + 225 + 15`` is below 512, that is up to ``L`` = 271, and
+the 8-bit register stops at 255.
 
 The stream leaves through a register slice, ``stream_slice``, at the east end
 of the south strip beside its pins. The read sequencer's output register stays
