@@ -1,17 +1,18 @@
 // Pairs the two merged candidates of a crossing with anode entries of the
 // window and ranks the pairs into correlated_stub. Cycle 10 holds the entries
-// that take part and their order, cycle 11 the entries taken, cycle 12 the
-// pairs in output order and cycle 13 the output register. The entries taken
-// at cycle 11 mark the used bits that crossing N + 1 captures at its cycle 10,
-// two cycles later, so this loop spans exactly two stages.
+// that take part and their order, cycle 11 the entries taken with their anode
+// data, cycle 12 the pairs in output order and cycle 13 the output register.
+// The used bits are kept with the stubs in the anode window, which also passes
+// on the entries that the crossing before took.
 module coincidence (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_enable,
   input  logic [12:9]           crossing_cycle,
   input  logic [1:0][15:0]      merged,
-  input  logic [7:0][1:0][14:0] window,
+  input  logic [6:0][1:0][15:0] window,
   input  logic [6:0]            cfg_window_mask,
+  output logic [13:0]           taken,
   output logic [1:0][15:0]      record_candidates,
   output logic [63:0]           correlated_stub
 );
@@ -22,11 +23,9 @@ module coincidence (
   logic                           assign_clk;
   logic                           rank_clk;
   logic                           output_clk;
-  logic [ENTRIES-1:0]             used_next;
   logic [ENTRIES-1:0]             participate_next;
   logic [ENTRIES-1:0][1:0]        quality;
   logic [ENTRIES-1:0][ENTRIES-1:0] ahead_next;
-  logic [ENTRIES-3:0]             used;
   logic [ENTRIES-1:0]             participate;
   logic [ENTRIES-1:0][ENTRIES-1:0] ahead;
   logic [ENTRIES-1:0]             first;
@@ -35,6 +34,7 @@ module coincidence (
   logic [1:0][ENTRIES-1:0]        take;
   logic [1:0][15:0]               candidate;
   logic [ENTRIES-1:0][13:0]       entry_data;
+  logic [1:0][13:0]               anode_next;
   logic [1:0][13:0]               anode;
   logic [1:0]                     paired;
   logic [1:0][3:0]                combined;
@@ -65,13 +65,9 @@ module coincidence (
 
   // window flags, entry e = 2 * position + stub
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_flag
-    if (e < 2) begin : gen_newest
-      assign used_next[e] = 1'b0;
-    end else begin : gen_older
-      assign used_next[e] = used[e-2] | take[0][e-2] | take[1][e-2];
-    end
-    assign participate_next[e] = window[e/2][e%2][14] & cfg_window_mask[e/2] & ~used_next[e];
+    assign participate_next[e] = window[e/2][e%2][14] & cfg_window_mask[e/2] & ~window[e/2][e%2][15];
     assign quality[e] = window[e/2][e%2][13:12];
+    assign entry_data[e] = window[e/2][e%2][13:0];
   end
 
   // Entry order. Entries nearer the centre always come first, so only
@@ -101,10 +97,8 @@ module coincidence (
 
   always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
-      used <= '0;
       participate <= '0;
     end else begin
-      used <= used_next[ENTRIES-3:0];
       participate <= participate_next;
     end
   end
@@ -122,6 +116,12 @@ module coincidence (
   assign take_next[0] = first & {ENTRIES{merged[0][15]}};
   assign take_next[1] = (merged[0][15] ? second : first) & {ENTRIES{merged[1][15]}};
 
+  // The window shifts at the end of cycle 10, so the anode data of the entries
+  // taken is held from this cycle.
+  for (genvar c = 0; c < 2; c++) begin : gen_anode
+    assign anode_next[c] = select_entry(entry_data, take_next[c]);
+  end
+
   // entries taken, cycle 11
   clock_gate u_assign_gate (
     .clk         (clk),
@@ -134,22 +134,19 @@ module coincidence (
     if (!rst_n) begin
       take <= '0;
       candidate <= '0;
+      anode <= '0;
     end else begin
       take <= take_next;
       candidate <= merged;
+      anode <= anode_next;
     end
   end
 
   assign record_candidates = candidate;
+  assign taken = take[0] | take[1];
 
-  // Pair data. The window has shifted by one since cycle 10, so entry e of
-  // this crossing is read one position further on.
-  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry_data
-    assign entry_data[e] = window[e/2+1][e%2][13:0];
-  end
-
+  // pairs
   for (genvar c = 0; c < 2; c++) begin : gen_pair
-    assign anode[c] = select_entry(entry_data, take[c]);
     assign paired[c] = |take[c];
     assign combined[c] = {1'b0, candidate[c][14:12]} + {2'b00, anode[c][13:12]};
     assign stub[c] = {1'b1, combined[c], candidate[c][7:0], candidate[c][11:8], anode[c][11:0], 3'b000} & {32{paired[c]}};

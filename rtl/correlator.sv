@@ -76,7 +76,8 @@ module correlator (
   logic [3:0][1:0][13:0] slice_candidate;
 
   logic [1:0][15:0]      merged;
-  logic [7:0][1:0][14:0] window;
+  logic [6:0][1:0][15:0] window;
+  logic [13:0]           anode_taken;
   logic [31:0]           record_anode;
   logic [1:0][15:0]      record_candidates;
 
@@ -259,6 +260,7 @@ module correlator (
     .shift           (crossing_start),
     .anode_sampled   (anode_sampled),
     .cfg_anode_delay (cfg_anode_delay),
+    .taken           (anode_taken),
     .window          (window),
     .record_anode    (record_anode)
   );
@@ -271,6 +273,7 @@ module correlator (
     .merged            (merged),
     .window            (window),
     .cfg_window_mask   (cfg_window_mask),
+    .taken             (anode_taken),
     .record_candidates (record_candidates),
     .correlated_stub   (correlated_stub)
   );
