@@ -3,6 +3,9 @@
 // to be free by the time the data comes back. If the receiver stalls in
 // between, the returning data is dropped and the record is read again. Headers,
 // record words and trailers share the output register that drives the stream.
+// The window tests use 12-bit distances, which hold for waits well beyond 512
+// crossings; a packet that has waited two epochs has every record overwritten,
+// and its age sets the flags however long it waits.
 module read_sequencer (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,12 +13,14 @@ module read_sequencer (
   input  logic         fetch_valid,
   input  logic [11:0]  fetch_start,
   input  logic [2:0]   fetch_window,
+  input  logic [1:0]   fetch_age,
   output logic         fetch_taken,
 
   input  logic         header_valid,
   input  logic [11:0]  header_accept,
   input  logic [11:0]  header_start,
   input  logic [2:0]   header_window,
+  input  logic [1:0]   header_age,
   output logic         header_taken,
 
   output logic         packet_done,
@@ -24,6 +29,7 @@ module read_sequencer (
   input  logic [11:0]  last_written,
   input  logic [11:0]  last_written_next,
   input  logic [9:0]   written_count,
+  input  logic         epoch,
 
   input  logic         write_next,
   output logic         read_next,
@@ -47,12 +53,14 @@ module read_sequencer (
   logic        fetch_active;
   logic [11:0] fetch_crossing;
   logic [2:0]  fetch_remaining;
+  logic [1:0]  fetch_wait;
 
   logic        read_at_memory;
   logic        read_returning;
   logic [11:0] read_crossing;
   logic [11:0] read_distance;
   logic [9:0]  read_count;
+  logic        read_expired;
   logic        read_outside;
 
   logic [127:0] record;
@@ -67,6 +75,7 @@ module read_sequencer (
   logic [11:0] context_accept;
   logic [11:0] context_start;
   logic [2:0]  context_window;
+  logic [1:0]  context_wait;
   logic [11:0] context_distance;
   logic        context_within;
 
@@ -132,6 +141,25 @@ module read_sequencer (
     end
   end
 
+  // packet ages, as in the accept queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_wait <= 2'd0;
+      context_wait <= 2'd0;
+    end else begin
+      if (fetch_taken) begin
+        fetch_wait <= fetch_age;
+      end else if (epoch && !fetch_wait[1]) begin
+        fetch_wait <= fetch_wait + 2'd1;
+      end
+      if (header_taken) begin
+        context_wait <= header_age;
+      end else if (epoch && !context_wait[1]) begin
+        context_wait <= context_wait + 2'd1;
+      end
+    end
+  end
+
   // read in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,9 +180,10 @@ module read_sequencer (
     end
     read_distance <= last_written - read_crossing;
     read_count <= written_count;
+    read_expired <= fetch_wait[1];
   end
 
-  assign read_outside = read_distance >= {2'b00, read_count};
+  assign read_outside = read_distance >= {2'b00, read_count} || read_expired;
 
   // record register
   assign record_free = !record_valid || (word_load && word_index == 2'd3);
@@ -214,7 +243,8 @@ module read_sequencer (
   end
 
   assign context_within = context_distance < {2'b00, written_count}
-                          && context_distance >= {9'd0, context_window} - 12'd1;
+                          && context_distance >= {9'd0, context_window} - 12'd1
+                          && !context_wait[1];
 
   // packet
   always_ff @(posedge clk or negedge rst_n) begin

@@ -4,7 +4,8 @@
 // Accepts are queued with their start crossing and window, and the read
 // sequencer turns each one into a packet. The last crossing written and the
 // number of records written since reset, saturating at 512, give the written
-// window that the error flags are checked against.
+// window that the error flags are checked against. A write of a crossing whose
+// number is a multiple of 1,024 starts an epoch, which ages the waiting packets.
 module readout_buffer (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +40,7 @@ module readout_buffer (
   logic [11:0] last_written;
   logic [11:0] last_written_next;
   logic [9:0]  written_count;
+  logic        epoch;
 
   logic        accept_pending;
   logic [11:0] pending_crossing;
@@ -54,11 +56,13 @@ module readout_buffer (
   logic        fetch_valid;
   logic [11:0] fetch_start;
   logic [2:0]  fetch_window;
+  logic [1:0]  fetch_age;
   logic        fetch_taken;
   logic        header_valid;
   logic [11:0] header_accept;
   logic [11:0] header_start;
   logic [2:0]  header_window;
+  logic [1:0]  header_age;
   logic        header_taken;
   logic        packet_done;
   logic        read_next;
@@ -143,6 +147,8 @@ module readout_buffer (
     end
   end
 
+  assign epoch = memory_write && write_crossing[9:0] == 10'd0;
+
   // accepts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,6 +172,7 @@ module readout_buffer (
   accept_queue u_queue (
     .clk           (clk),
     .rst_n         (rst_n),
+    .epoch         (epoch),
     .push          (accept_pending),
     .push_accept   (pending_crossing),
     .push_start    (pending_start),
@@ -175,11 +182,13 @@ module readout_buffer (
     .fetch_valid   (fetch_valid),
     .fetch_start   (fetch_start),
     .fetch_window  (fetch_window),
+    .fetch_age     (fetch_age),
     .fetch_taken   (fetch_taken),
     .header_valid  (header_valid),
     .header_accept (header_accept),
     .header_start  (header_start),
     .header_window (header_window),
+    .header_age    (header_age),
     .header_taken  (header_taken),
     .packet_done   (packet_done)
   );
@@ -211,17 +220,20 @@ module readout_buffer (
     .fetch_valid       (fetch_valid),
     .fetch_start       (fetch_start),
     .fetch_window      (fetch_window),
+    .fetch_age         (fetch_age),
     .fetch_taken       (fetch_taken),
     .header_valid      (header_valid),
     .header_accept     (header_accept),
     .header_start      (header_start),
     .header_window     (header_window),
+    .header_age        (header_age),
     .header_taken      (header_taken),
     .packet_done       (packet_done),
     .accept_dropped    (accept_dropped),
     .last_written      (last_written),
     .last_written_next (last_written_next),
     .written_count     (written_count),
+    .epoch             (epoch),
     .write_next        (write_next),
     .read_next         (read_next),
     .read_address      (read_address),
