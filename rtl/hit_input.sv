@@ -30,6 +30,7 @@ module hit_input (
   logic         l1a_sampled;
   logic [479:0] hit_live;
   logic         phase_slip;
+  logic         slip_seen;
   logic         clear_seen;
   logic         clear_now;
   logic [13:0]  stage_mark;
@@ -40,8 +41,10 @@ module hit_input (
   // Board mask. Once locked, the pins carry a crossing's second beat while
   // crossing_start is high, so the hold loads at the end of that cycle for the
   // next crossing. Before the lock it follows board_enable, except in the cycle
-  // whose hit_first starts the first crossing.
-  assign hold_load = locked ? crossing_start : ~hit_first;
+  // whose hit_first starts the first crossing. The synchronized reset is read
+  // as data here because hit_first means nothing during a core reset, so the
+  // hold must follow the field in every cycle of it.
+  assign hold_load = locked ? crossing_start : (~hit_first | ~rst_n);
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
@@ -85,16 +88,20 @@ module hit_input (
     end
   end
 
-  // Phase check. The clear is an axi_clk pulse seen in two clk cycles; it
-  // acts in the first one only, so an event in either cycle wins.
+  // Phase check. The clear arrives as an axi_clk pulse seen in two clk cycles
+  // just after its handshake, and it acts in the first one. A slip is found a
+  // cycle after the pins, so the clear also gives way to a slip found in the
+  // cycle before. An event at the pins in either cycle of the handshake wins.
   assign phase_slip = locked & (hit_first_sampled ^ crossing_start);
-  assign clear_now = clear_phase_error & ~clear_seen;
+  assign clear_now = clear_phase_error & ~clear_seen & ~slip_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slip_seen <= 1'b0;
       clear_seen <= 1'b0;
       phase_error <= 1'b0;
     end else begin
+      slip_seen <= phase_slip;
       clear_seen <= clear_phase_error;
       if (phase_slip) begin
         phase_error <= 1'b1;
