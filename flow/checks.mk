@@ -45,7 +45,7 @@ flat-timing: $(SRAM_LIB)
 
 # The session must stop when the partition netlist is missing and the slices link as black boxes, and
 # the summary must fail on a session that misses setup, or has under 0.03 ns of hold at ff, when no
-# pending row covers it.
+# pending row covers it, and on a functional session whose control reset clears were not timed or miss.
 flat-timing-negative: $(SRAM_LIB)
 	mkdir -p $(FLAT)/negative
 	if FLAT_MODE=func FLAT_CORNER=ss FLAT_DIR=$(FLAT)/negative SRAM_LIB=$(SRAM_LIB) \
@@ -66,6 +66,14 @@ flat-timing-negative: $(SRAM_LIB)
 	if FLAT_SUMMARY=1 FLAT_DIR=$(FLAT)/negative/summary FLAT_PENDING=/dev/null $(STA) scripts/flat_timing.tcl \
 		> $(FLAT)/negative/hold.log 2>&1; then echo "flat timing passed 0.020 ns of hold at ff"; exit 1; fi
 	grep 'FAIL  flat timing: func_ff hold WNS 0.020 ns, under 0.030' $(FLAT)/negative/hold.log
+	rm -rf $(FLAT)/negative/summary && mkdir -p $(FLAT)/negative/summary
+	for session in func_ss func_ff shift_ss shift_ff; do cp -r $(FLAT)/$$session $(FLAT)/negative/summary/; done
+	sed -i 's/^control_reset_setup .*/control_reset_setup 0 none/' $(FLAT)/negative/summary/func_ss/timing.txt
+	sed -i 's/^control_reset_hold .*/control_reset_hold 12 -0.100/' $(FLAT)/negative/summary/func_ff/timing.txt
+	if FLAT_SUMMARY=1 FLAT_DIR=$(FLAT)/negative/summary FLAT_PENDING=/dev/null $(STA) scripts/flat_timing.tcl \
+		> $(FLAT)/negative/control_reset.log 2>&1; then echo "flat timing passed untimed control reset clears"; exit 1; fi
+	grep 'FAIL  flat timing: func_ss control reset: no clear path timed for setup' $(FLAT)/negative/control_reset.log
+	grep 'FAIL  flat timing: func_ff control reset hold WNS -0.100 ns, under 0.030' $(FLAT)/negative/control_reset.log
 
 # IR drop, partition first, since the top takes the partition's power from its run
 ir-drop: $(SRAM_LIB)

@@ -137,6 +137,27 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
     close $out
     puts [exec tail -n 9 $table]
 
+    # control reset clears into the clk domain
+    set out [open $table a]
+    puts $out "Paths from the synchronized control reset through the clear arcs of the control registers to clk registers, slack in ns.\n"
+    set rule "========  =====  ==========  =====  =========="
+    puts $out $rule
+    puts $out "session   paths  setup WNS   paths  hold WNS"
+    puts $out $rule
+    foreach session {func_ss func_ff} {
+        set channel [open $flat_dir/$session/timing.txt]
+        set figures [read $channel]
+        close $channel
+        if {![regexp -line {^control_reset_setup (\d+) (\S+)} $figures -> setup_count setup_worst] ||
+            ![regexp -line {^control_reset_hold (\d+) (\S+)} $figures -> hold_count hold_worst]} {
+            error "$flat_dir/$session/timing.txt has no control reset figures"
+        }
+        puts $out [format "%-8s  %5d  %10s  %5d  %10s" $session $setup_count $setup_worst $hold_count $hold_worst]
+    }
+    puts $out "$rule\n"
+    close $out
+    puts [exec tail -n 8 $table]
+
     # Every session must meet setup, and hold with the top's margin at ff. A miss listed as
     # flat_timing in the pending file is open.
     set misses {}
@@ -149,6 +170,16 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
         set hold_bound [expr {[string match *_ff $session] ? $flat_hold_bound : 0.0}]
         if {$setup_wns < 0} { lappend misses "$session setup WNS $setup_wns ns" }
         if {$hold_wns < $hold_bound} { lappend misses [format "%s hold WNS %s ns, under %.3f" $session $hold_wns $hold_bound] }
+        if {[string match func_* $session]} {
+            foreach {key label bound} [list control_reset_setup setup 0.0 control_reset_hold hold $hold_bound] {
+                if {![regexp -line "^$key (\\d+) (\\S+)" $figures -> count worst]} { error "$flat_dir/$session/timing.txt has no $key" }
+                if {$count == 0} {
+                    lappend misses "$session control reset: no clear path timed for $label"
+                } elseif {$worst < $bound} {
+                    lappend misses [format "%s control reset %s WNS %s ns, under %.3f" $session $label $worst $bound]
+                }
+            }
+        }
     }
     set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "signoff/pending"}]
     set channel [open $pending_file]
@@ -276,6 +307,34 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
     }
 }
 
+# Control reset clears. The synchronized control reset clears the configuration and clear registers
+# through their clear arcs while the core runs, and their clk-domain readers capture a clk period
+# later. The settings turn those arcs on; a functional session that finds no such path fails.
+set clear_pins [all_registers -clock axi_clk -async_pins]
+set clear_names {}
+foreach pin $clear_pins { dict set clear_names [get_full_name $pin] 1 }
+foreach side {max min} {
+    set clear_count($side) 0
+    set clear_worst($side) none
+    if {$mode ne "func"} continue
+    foreach path [find_timing_paths -through $clear_pins -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+        # recovery and removal at the clear pins themselves are timed without the arcs
+        if {[dict exists $clear_names [get_full_name [get_property $path endpoint]]]} continue
+        if {[get_property [get_property $path endpoint_clock] name] ne "clk"} continue
+        incr clear_count($side)
+        set slack [get_property $path slack]
+        if {$clear_worst($side) eq "none" || $slack < $clear_worst($side)} { set clear_worst($side) $slack }
+    }
+    if {$clear_worst($side) ne "none"} { set clear_worst($side) [format %.3f $clear_worst($side)] }
+}
+if {$mode eq "func"} {
+    set fields {slew cap fanout}
+    report_checks -through $clear_pins -to [all_registers -clock clk -data_pins] -path_delay max \
+        -group_path_count 5 -endpoint_path_count 1 -fields $fields -digits 3 > $session_dir/control_reset.rpt
+    report_checks -through $clear_pins -to [all_registers -clock clk -data_pins] -path_delay min \
+        -group_path_count 5 -endpoint_path_count 1 -fields $fields -digits 3 >> $session_dir/control_reset.rpt
+}
+
 set out [open $session_dir/timing.txt w]
 puts $out "mode $mode"
 puts $out "corner $corner"
@@ -288,6 +347,8 @@ puts $out "violating_hold $violating_hold"
 puts $out "unannotated_drivers $unannotated"
 puts $out "unannotated_drivers_without_loads $unloaded"
 puts $out "partially_annotated_drivers $partial"
+puts $out "control_reset_setup $clear_count(max) $clear_worst(max)"
+puts $out "control_reset_hold $clear_count(min) $clear_worst(min)"
 foreach region $regions {
     set worst [lmap side {max min} {
         if {$region_worst($region,$side) < 1e29} { format %.3f $region_worst($region,$side) } else { list none }

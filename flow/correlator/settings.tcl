@@ -3,6 +3,10 @@
 set design correlator
 set build_dir build/correlator
 
+# Timing follows the clear and preset arcs of the flops, so that the control reset's clears of the
+# configuration registers are timed into their clk-domain readers in every stage's repair.
+set sta_preset_clear_arcs_enabled 1
+
 # synthesis
 set rtl_files [lsort [glob rtl/*.sv]]
 set synth_period 12.475
