@@ -339,17 +339,23 @@ Coincidence
 Anode window
 ~~~~~~~~~~~~
 
-The anode stubs pass a delay of ``D`` crossings (0 to 15) and then a history of
-7 positions. For the merged candidates of crossing ``N``, window position
-``p`` (0 to 6) holds the two stubs of crossing ``N + 3 - D - p``. Entry
-``e = 2*p + s`` is stub ``s`` of position ``p``, 14 entries in all, and
-position 3 is the window centre. Before the lock and after a core reset the
-history holds invalid stubs.
+The anode stubs of each crossing are kept for 22 crossings, and each stub
+carries a used bit for as long as it is kept. For the merged candidates of
+crossing ``N``, window position ``p`` (0 to 6) holds the two stubs of crossing
+``N + 3 - D - p`` with their used bits, where ``D`` (0 to 15) is the
+``anode_delay`` in force for crossing ``N``. A change of the delay therefore
+moves the whole window at once, and a stub that comes back into it keeps its
+used bit. Entry ``e = 2*p + s`` is stub ``s`` of position ``p``, 14 entries in
+all, and position 3 is the window centre. Before the lock and after a core
+reset the window holds invalid stubs.
 
 An entry takes part when its stub is valid, its position is enabled in the
-window mask (bit ``p``) and it is not used. An entry becomes used when it is
-paired, and it stays used for as long as it stays in the history, so one anode
-stub is paired at most once.
+window mask (bit ``p``) and it is not used. A stub becomes used when it is
+paired, so one anode stub is paired at most once, whatever the delay does in
+between. For example, with a delay of 4 crossing 28 may pair a stub of crossing
+24, and if the delay is raised to 15 from crossing 39, crossing 39 sees
+crossing 24 at the centre again but can pair only its stub that is still
+unused.
 
 Pair assignment and ranking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,9 +438,9 @@ absolute key, all zero when invalid.
 The record of crossing ``N`` is written at the end of its cycle 15 and
 overwritten by the record of crossing ``N + 512``. The *written window* at a
 given time is the set of crossings whose record has been written since the
-last core reset and not overwritten since. A record is in the written window
-when ``(Nw - r) mod 4096`` is less than the number of records written since the
-core reset and less than 512, where ``Nw`` is the last crossing written.
+last core reset and not overwritten since. Crossings are counted here without
+the wrap at 4096, so a record that has been overwritten stays outside the
+window however long its packet waits.
 
 Accept queue
 ~~~~~~~~~~~~

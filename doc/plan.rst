@@ -187,9 +187,12 @@ candidate that a better one of the neighbouring slice beats within two
 half-strips, and keeps the best two. It sits near the centre of the south strip,
 so the end slices have the longest candidate wires.
 
-``anode_window`` is a delay line of 0 to 15 crossings followed by the seven
-positions of the window, both shift registers that advance once per crossing.
-Each of the 14 entries carries a used bit that moves along with it.
+``anode_window`` keeps the stubs of the last 22 crossings in one line that
+advances once per crossing, with a used bit beside each stub. At each advance
+the seven window positions are loaded from the line at the delay then in
+force, so the window moves as a whole when the delay changes and the used bits
+stay with their stubs. Twenty-two places cover the furthest position at the
+longest delay, place 21 (15 + 6) counted from 0.
 
 ``coincidence`` pairs the two merged candidates with anode entries. In cycle 10
 it computes each entry's place in the assignment order and whether it takes
@@ -197,9 +200,13 @@ part. In cycle 11 candidate 0 takes the first entry that takes part, and in
 cycle 12 candidate 1 takes the first of the others, the combined qualities are
 formed and the pairs are put in output order. The ``correlated_stub`` registers
 at the pins capture in cycle 13 and stamp each pair with the wire group and
-bunch crossing of its anode stub. The used bits set for crossing ``N`` must
+bunch crossing of its anode stub. The entries taken for crossing ``N`` must
 reach the take-part flags of crossing ``N + 1``, which enters two cycles later,
-and this loop is why the assignment is kept to two stages.
+and this loop is why the assignment is kept to two stages. ``anode_window``
+marks them in its line one cycle after they are taken, and until then passes
+them straight to the next crossing's window, shifted by the difference of the
+two crossings' delays. The anode data of the entries taken is held from cycle
+10, because the window may be reloaded at another delay before cycle 11.
 
 ``readout_buffer`` and ``control_registers`` are described below. The wrappers
 hide the kit cells: ``clock_gate`` holds a ``sky130_fd_sc_hd__sdlclkp`` whose
@@ -256,8 +263,15 @@ rests on it is an estimate.
 To decide whether a record is in the written window, the band keeps the last
 crossing written and the number of records written since the core reset,
 saturating at 512. The header's error flag is the result of that test when the
-header is sent, and the trailer's flag collects the test made at each record's
-read. The second test exists because a record can be overwritten after the
+header is taken, and the trailer's flag collects the test made at each record's
+read. The test works on 12-bit distances, which wrap after 4,096 crossings, so
+each queue entry, the header about to be sent and the record fetch also count
+the epochs that begin while they wait, where an epoch starts with the write of a
+crossing whose number is a multiple of 1,024. Two epochs mean at least 1,025
+crossings, after which every record of the packet has been overwritten, and the
+flag is then set whatever the distance says. Below that the wait is under 2,049
+crossings, and with a latency of at most 255 every distance stays well under
+4,096, so the 12-bit test is exact. The second test exists because a record can be overwritten after the
 header has left, for example while the receiver holds ``readout_ready`` low
 (Correlator design review, S2).
 
@@ -310,9 +324,12 @@ reset in that domain takes its output as the asynchronous clear. The four
 partitions get the core synchronizer's output on their ``rst_n`` ports. The
 synchronizer's two stages have no clear of their own, so its output both
 asserts and releases just after an edge of the domain's clock. The clear
-therefore changes only where a data signal would, it is timed as recovery and
-removal, and no register is cleared between edges while another register of
-the domain captures. A reset that asserted straight from the pin would clear
+therefore changes only where a data signal would. It is timed as recovery and
+removal at the clear pins, and, with the timer's clear and preset arcs turned
+on in the flow and in flat timing, onward through the cleared registers into
+the registers that read them, which matters for the control reset because
+the core keeps running through it. No register is cleared between edges while
+another register of the domain captures. A reset that asserted straight from the pin would clear
 part of the logic just before an edge while the output registers captured from
 it, and a half-cleared stub could leave (Correlator design review, S5). In scan
 test ``test_mode`` bypasses both synchronizers.
