@@ -28,6 +28,8 @@ module anode_window (
   logic [3:0]               previous_delay;
   logic [12:0]              step;
   logic [DEPTH-1:0][1:0]    mark;
+  logic [DEPTH-1:0][1:0][15:0] line_entry;
+  logic [DEPTH-1:0][1:0][15:0] line_shifted;
   logic [POSITIONS-1:0][1:0][13:0] window_data;
   logic [POSITIONS-1:0][1:0] window_valid;
   logic [POSITIONS-1:0][1:0] window_used;
@@ -84,10 +86,21 @@ module anode_window (
     end
   end
 
-  // window positions, loaded at the delay in force
+  // Window positions, loaded at the delay in force. One shift of the whole
+  // line serves all seven positions.
+  for (genvar j = 0; j < DEPTH; j++) begin : gen_entry
+    for (genvar s = 0; s < 2; s++) begin : gen_entry_stub
+      assign line_entry[j][s] = {line_used[j][s], line_valid[j][s], line_data[j][s]};
+    end
+  end
+
+  assign line_shifted = line_entry >> (32 * int'(cfg_anode_delay));
+
   always_ff @(posedge gated_clk) begin
     for (int p = 0; p < POSITIONS; p++) begin
-      window_data[p] <= line_data[int'(cfg_anode_delay) + p];
+      for (int s = 0; s < 2; s++) begin
+        window_data[p][s] <= line_shifted[p][s][13:0];
+      end
     end
   end
 
@@ -100,8 +113,10 @@ module anode_window (
       step <= '0;
     end else begin
       for (int p = 0; p < POSITIONS; p++) begin
-        window_valid[p] <= line_valid[int'(cfg_anode_delay) + p];
-        window_used[p] <= line_used[int'(cfg_anode_delay) + p];
+        for (int s = 0; s < 2; s++) begin
+          window_valid[p][s] <= line_shifted[p][s][14];
+          window_used[p][s] <= line_shifted[p][s][15];
+        end
       end
       delay <= cfg_anode_delay;
       previous_delay <= delay;
