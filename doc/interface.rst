@@ -508,7 +508,9 @@ its pin, so the receiver may take the stream's words in every cycle.
 A record read in the same crossing as the write to its address returns the
 newly written record. A record that was overwritten while its packet waited,
 or while the receiver held ``readout_ready`` low, is still sent, and the
-trailer's error flag is set. A core reset ends the stream at once: a packet
+trailer's error flag is set. The header's flag is settled in the cycle before
+the header is first driven valid, so a record overwritten while the receiver
+holds the header shows in the trailer's flag only. A core reset ends the stream at once: a packet
 that was cut short has no trailer, and the next packet starts with its header.
 
 Legal settings
@@ -793,7 +795,7 @@ value. Each reset must be held low for at least 100 ns (8 ``clk`` cycles,
    * - ``axi_rst_n`` alone
      - the configuration registers and the AXI slave
      - the trigger pipeline, the record buffer and the core status; the core
-       takes the reset configuration at the next crossing boundary
+       takes the reset configuration as it takes a write
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` low; a transaction in progress is
        lost

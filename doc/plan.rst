@@ -194,19 +194,30 @@ force, so the window moves as a whole when the delay changes and the used bits
 stay with their stubs. Twenty-two places cover the furthest position at the
 longest delay, place 21 (15 + 6) counted from 0.
 
-``coincidence`` pairs the two merged candidates with anode entries. In cycle 10
-it computes each entry's place in the assignment order and whether it takes
-part. In cycle 11 candidate 0 takes the first entry that takes part, and in
-cycle 12 candidate 1 takes the first of the others, the combined qualities are
-formed and the pairs are put in output order. The ``correlated_stub`` registers
-at the pins capture in cycle 13 and stamp each pair with the wire group and
-bunch crossing of its anode stub. The entries taken for crossing ``N`` must
-reach the take-part flags of crossing ``N + 1``, which enters two cycles later,
-and this loop is why the assignment is kept to two stages. ``anode_window``
-marks them in its line one cycle after they are taken, and until then passes
-them straight to the next crossing's window, shifted by the difference of the
-two crossings' delays. The anode data of the entries taken is held from cycle
-10, because the window may be reloaded at another delay before cycle 11.
+``coincidence`` pairs the two merged candidates with anode entries. Each
+entry's take-part flag and its place in the assignment order are registered at
+the end of cycle 9, from the window that ``anode_window`` loaded at the end of
+cycle 8. In cycle 10 candidate 0 picks the first entry that takes part and
+candidate 1 the first of the others, and the picks are registered at the end of
+cycle 10 together with the anode data of the picked entries. In cycle 11 the
+combined qualities are formed and the pairs are put in output order, and the
+``correlated_stub`` registers at the pins capture at the end of cycle 12 and
+hold the pairs from cycle 13, each stamped with the wire group and bunch
+crossing of its anode stub.
+
+The picks for crossing ``N`` must reach the take-part flags of crossing
+``N + 1``, which are registered one cycle later, at the end of ``N``'s cycle
+11, and this loop is why flags and picks take one stage each. ``anode_window``
+marks the picked stubs used in its line at the end of cycle 11, before the line
+is read for crossing ``N + 2`` at the end of cycle 12, and until then passes
+the picks straight to crossing ``N + 1``'s flags. A stub at position ``p`` for
+crossing ``N`` is at position ``p + 1 + D(N) - D(N + 1)`` for crossing
+``N + 1``, where both delays are the ones that the two windows were loaded
+with, and positions outside 0 to 6 drop out. For example, at a constant delay
+the pick at position 3 masks position 4 of the next crossing, and a raise from
+4 to 15 moves every pick out of the next window. The anode data is registered with
+the picks because by cycle 11 the window has been loaded for the next crossing,
+possibly at another delay.
 
 ``readout_buffer`` and ``control_registers`` are described below. The wrappers
 hide the kit cells: ``clock_gate`` holds a ``sky130_fd_sc_hd__sdlclkp`` whose
@@ -262,12 +273,14 @@ rests on it is an estimate.
 
 To decide whether a record is in the written window, the band keeps the last
 crossing written and the number of records written since the core reset,
-saturating at 512. The header's error flag is the result of that test when the
-header is taken, and the trailer's flag collects the test made at each record's
-read. The test works on 12-bit distances, which wrap after 4,096 crossings, so
-each queue entry, the header about to be sent and the record fetch also count
-the epochs that begin while they wait, where an epoch starts with the write of a
-crossing whose number is a multiple of 1,024. Two epochs mean at least 1,025
+saturating at 512. The header's error flag is the result of that test in the
+cycle in which the header is loaded into the stream's output register, and the
+trailer's flag collects the test made at each record's read. The test works on
+12-bit distances, which wrap after 4,096 crossings, so each queue entry also
+counts the epochs that begin while it waits, where an epoch starts with the
+write of a crossing whose number is a multiple of 1,024. The header about to be
+sent and the record fetch take over the count of their entry and go on
+counting, so each packet counts from its accept to its last read. Two epochs mean at least 1,025
 crossings, after which every record of the packet has been overwritten, and the
 flag is then set whatever the distance says. Below that the wait is under 2,049
 crossings, and with a latency of at most 255 every distance stays well under
@@ -343,8 +356,10 @@ configuration stays in ``control_registers``, which answers status accesses
 with SLVERR until the core leaves reset.
 
 A control reset alone returns the configuration and the AXI slave to their
-reset values. The core reads the configuration fields directly, so it takes
-the reset values at the next crossing boundary. Queued accepts keep the start
+reset values. The core reads the configuration fields directly, so the reset
+values reach it as a write at the reset's first ``axi_clk`` edge would: a
+crossing in the pipeline may see either value at each unit, and the board mask
+changes at a crossing boundary. Queued accepts keep the start
 and window they stored, and the trigger path runs on.
 
 Both resets together need no ordering. Each domain clears its own registers
@@ -360,10 +375,10 @@ cycles. One cycle would be enough to clear a domain, because every state
 register clears at once and everything else is held by a cleared enable or
 valid bit. The rest of the length covers the paths between the domains. The
 core reset must be seen by ``control_registers`` on at least one ``axi_clk``
-edge, and 7 ``clk`` cycles contain at least 3 of them. The core takes the reset
-configuration at the next crossing boundary, at most two ``clk`` cycles after
-the control reset asserts, so it already uses the reset values when the AXI
-slave accepts its first access. Both clocks must run during a reset, because
+edge, and 7 ``clk`` cycles contain at least 3 of them. Every unit of the core
+reads the reset configuration within two ``clk`` cycles of the control reset's
+assertion, so it already uses the reset values when the AXI slave accepts its
+first access. Both clocks must run during a reset, because
 neither synchronizer can assert without its clock.
 
 Clocks and test
