@@ -1885,6 +1885,58 @@ module correlator_tb;
     send_accept_at(start + 16);
   endtask
 
+  // Every crossing has a six-layer track, keyed on one of four half-strips in turn so that no key is
+  // dead, and two anode stubs whose wire group and bunch crossing give the crossing number. The
+  // delay is written so that the handshake's first clk cycle carries beat 0 of a set crossing.
+  // A raise by k brings back k crossings' stubs, which the window must still hold as used.
+  task automatic raise_anode_delay();
+    int crossings = 190;
+    int write_at [$] = '{39, 90, 140};
+    int delays [$] = '{15, 5, 10};
+    int first_pairing [int];
+    int pairings = 0;
+    int repeats = 0;
+    axi_result_t result;
+    stimulus_t x;
+
+    drain();
+    pulse_resets(1'b1, 1'b0, 0, 2);
+    wait_cycles(4);
+    configure(32'h0000_1f04, 32'h0000_7f04, 32'h0000_0180);
+    for (int n = 0; n < crossings; n++) begin
+      x = empty_crossing();
+      add_pattern_track(x, 10 + 37 * (n % 4), 0);
+      x.anode_stub = {anode(2, n % 128, n / 128 % 16 + 16), anode(1, n % 128, n / 128 % 16)};
+      send(x);
+    end
+    lock_core_with_axi_clk(1'b1);
+
+    // beat 0 is in the first clk cycle of each axi_clk cycle, so a request put out at beat 0 of
+    // the crossing before is taken at beat 0 of this one
+    foreach (write_at[k]) begin
+      while (cycle < lock_cycle + 2 * (write_at[k] - 1)) @(negedge clk);
+      axi_transfer(1'b1, 8'h08, {17'b0, 7'h7f, 4'b0, 4'(delays[k])}, 4'hf, 1'b0, '0, 0, result, 1'b1);
+      if (result.lost || result.write_handshake != beat1_cycle(write_at[k]))
+        fail($sformatf("bench: WINDOW write ended cycle %0d, planned with beat 1 of crossing %0d in cycle %0d",
+                       result.write_handshake, write_at[k], beat1_cycle(write_at[k])));
+    end
+    drain();
+
+    for (int m = 0; m < 2 * crossings; m++) begin
+      logic [31:0] stub = stub_of(m / 2, m % 2);
+      int carried = int'(stub[14:3]);
+      if (!stub[31]) continue;
+      pairings++;
+      if (first_pairing.exists(carried)) begin
+        repeats++;
+        fail($sformatf("anode delay raised: the stub of wire group %0d, bunch crossing %0d was paired in crossing %0d and again in %0d",
+                       stub[14:8], stub[7:3], first_pairing[carried], m / 2));
+      end else first_pairing[carried] = m / 2;
+    end
+    $display("anode delay raised and lowered: %0d pairs in %0d crossings, %0d of them with a stub paired before", pairings,
+             crossings, repeats);
+  endtask
+
   task automatic test_ranking();
     stimulus_t x;
     int equal;
@@ -2058,6 +2110,9 @@ module correlator_tb;
       expect_stub(group_cases[g], 0, 112, 20 + g, 9, "best key of slice 2");
       expect_stub(group_cases[g], 1, 116, 40 + g, 6, "second key of slice 2 over another group's first");
     end
+
+    // anode delay raised while crossings are in flight
+    raise_anode_delay();
   endtask
 
   // threshold: two-layer tracks at threshold 2
