@@ -2297,6 +2297,47 @@ module correlator_tb;
     if (flags[0] != "0" || flags[flags.len() - 1] != "1")
       fail($sformatf("written window end: flags %s do not turn on inside the sweep", flags));
     drain();
+
+    // held back past the crossing number's wrap
+    hold_past_wrap();
+  endtask
+
+  // The receiver holds readout_ready low for 4,156 crossings from the first accept. That packet's
+  // header is already at the pins, the second packet waits at the sequencer and the third in the
+  // accept queue. Crossing numbers wrap at 4,096, so by the time the records are read the newest
+  // record written is again only a few dozen crossings past them, and every record must still
+  // count as overwritten.
+  task automatic hold_past_wrap();
+    int accepts [3] = '{668, 680, 692};
+    int held = 4156;
+    int mark;
+    stimulus_t x;
+
+    axi_write(8'h0c, 32'h0000_0710);
+    pulse_resets(1'b1, 1'b0, 0, 2);
+    anode_percent = 100;
+    accept_per_mille = 0;
+    ready_mode = READY_LOW;
+    random_traffic = 1'b1;
+    lock_core();
+    while (next_free_crossing() <= accepts[2]) begin
+      int n = next_free_crossing();
+      x = random_crossing(cycle);
+      x.l1a = n == accepts[0] || n == accepts[1] || n == accepts[2];
+      send(x);
+    end
+    mark = packet_log.size();
+    while (cycle < lock_cycle + 2 * (accepts[0] + held)) @(negedge clk);
+    ready_mode = READY_HIGH;
+    wait_packets_out();
+    random_traffic = 1'b0;
+    anode_percent = 50;
+    accept_per_mille = 30;
+    drain();
+
+    expect_packet_flags(mark, 1'b0, 1'b1, "packet held at the pins past the crossing wrap");
+    expect_packet_flags(mark + 1, 1'b1, 1'b1, "packet held at the sequencer past the crossing wrap");
+    expect_packet_flags(mark + 2, 1'b1, 1'b1, "packet held in the accept queue past the crossing wrap");
   endtask
 
   // overflow: a full queue drops and counts
