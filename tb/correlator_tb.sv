@@ -1232,8 +1232,8 @@ module correlator_tb;
     bit phase_may;
     axi_read(8'h10, data, response);
     read_cycle = cycle;
-    phase_must = last_phase_event > last_phase_clear + 2 && last_phase_event + 12 < read_cycle;
-    phase_may = last_phase_event >= last_phase_clear - 12;
+    phase_must = last_phase_event >= 0 && last_phase_event >= last_phase_clear - 1 && last_phase_event + 12 < read_cycle;
+    phase_may = last_phase_event >= last_phase_clear - 1;
     if (response !== OKAY || data[15:13] !== '0 || data[7:2] !== '0 || (data[0] && !phase_may) || (!data[0] && phase_must)
         || (overflow >= 0 && data[1] !== 1'(overflow)) || (queue_level >= 0 && int'(data[12:8]) != queue_level)
         || (dropped >= 0 && int'(data[31:16]) != dropped))
@@ -2880,7 +2880,56 @@ module correlator_tb;
 
   // phase: hits before the lock, missing and repeated hit_first
 
+  // A STATUS clear whose handshake spans clk cycles h and h + 1 meets a wrong hit_first in one
+  // cycle from h - 2 to h + 1. The lock level decides which of h and h + 1 is a beat 0 cycle, where
+  // the wrong hit_first is a missing one.
+  task automatic clear_against_phase_error(bit level);
+    int offsets [$] = '{-2, -1, 0, 1};
+    axi_result_t result;
+    logic [31:0] data;
+    logic [1:0] response;
+    stimulus_t x;
+
+    pulse_resets(1'b1, 1'b0, 0, 2);
+    wait_cycles(4);
+    lock_core_with_axi_clk(level);
+    send_idle(10);
+    wait_sent();
+    foreach (offsets[k]) begin
+      int handshake;
+      int slip;
+      axi_write(8'h10, 32'h0000_0001);
+      send_idle(4);
+      wait_sent();
+
+      // the request goes out two axi_clk cycles from here and is taken in the next one
+      second_half();
+      handshake = cycle + 7;
+      slip = handshake + offsets[k];
+      while (next_free_crossing() < (slip - lock_cycle) / 2) send(empty_crossing());
+      x = empty_crossing();
+      if ((slip - lock_cycle) % 2 == 0) x.missing_first = 1'b1;
+      else x.extra_first = 1'b1;
+      send(x);
+      second_half();
+      second_half();
+      axi_transfer(1'b1, 8'h10, 32'h0000_0001, 4'hf, 1'b0, '0, 0, result);
+      if (result.lost || result.write_handshake != handshake + 1 || last_phase_event != slip)
+        fail($sformatf("bench: STATUS clear taken at the end of cycle %0d with the phase error in cycle %0d, planned %0d and %0d",
+                       result.write_handshake, last_phase_event, handshake + 1, slip));
+
+      wait_cycles(10);
+      axi_read(8'h10, data, response);
+      if (response !== OKAY || data[0] !== (offsets[k] >= 0))
+        fail($sformatf("wrong hit_first at offset %0d from the first clk cycle of a STATUS clear's handshake, lock level %0d: STATUS %h (%b), expected phase_error %0d",
+                       offsets[k], level, data, response, offsets[k] >= 0));
+    end
+    check_status(-1, -1, -1);
+  endtask
+
   task automatic test_phase();
+    bit levels [$] = '{1'b0, 1'b1};
+
     wait_cycles(30);
     lock_core();
     random_traffic = 1'b1;
@@ -2913,6 +2962,9 @@ module correlator_tb;
     wait_crossings(100);
     random_traffic = 1'b0;
     drain();
+
+    // clear against an event in each clk cycle of its handshake
+    foreach (levels[k]) clear_against_phase_error(levels[k]);
   endtask
 
   // board mask: common steps
