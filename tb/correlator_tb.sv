@@ -202,6 +202,7 @@ module correlator_tb;
   int late_percent = 10;
   bit crowded = 1'b0;
   int readout_quiet_until = 0;
+  int first_in_reset_from = -1;
 
   // reference model copies, one per allowed order of configuration changes
   hypothesis hypotheses [$];
@@ -854,6 +855,12 @@ module correlator_tb;
     end
     if (in_reset) begin
       drive_junk(!rst_n && c > core_fall + 4 && c < core_fall + 8);
+      if (first_in_reset_from >= 0 && c >= first_in_reset_from) begin
+        hit_data = '0;
+        hit_first = 1'b1;
+        anode_stub = '0;
+        l1a = 1'b0;
+      end
       return;
     end
     if (!locked) begin
@@ -863,6 +870,7 @@ module correlator_tb;
       end
       locked = 1'b1;
       lock_wanted = 1'b0;
+      first_in_reset_from = -1;
       lock_cycle = c;
       next_crossing = 0;
       to_step.delete();
@@ -3188,6 +3196,7 @@ module correlator_tb;
     int masked_three;
     int reset_control;
     int masked_one;
+    int ways [$] = '{0, 1, 2};
 
     configure(RESET_VALUE[TRIGGER], RESET_VALUE[WINDOW], RESET_VALUE[READOUT]);
     lock_core();
@@ -3228,6 +3237,79 @@ module correlator_tb;
     drain();
     expect_board_tracks(masked_one, 5'h1d, "board 1 masked through a core reset");
     expect_no_key_between(MAX_STRETCH, masked_one - 1, BOARD_HALF_STRIPS + 6, BOARD_HALF_STRIPS + 25, "board 1 masked after the lock");
+
+    // board_enable changed while the core leaves reset
+    foreach (ways[k]) mask_before_lock(ways[k]);
+  endtask
+
+  // A board_enable change in the last cycles of a core reset, with hit_first high from the change
+  // to the lock in cycle R. Crossing 0 has six-layer tracks on boards 0 and 1 and two anode stubs,
+  // so key 3, key 34 or both show which mask it took. The ways are a write whose handshake ends
+  // cycle R - 2 (0), a control reset asserting at the end of R - 2 (1) and a write four cycles
+  // earlier (2).
+  task automatic mask_before_lock(int way);
+    axi_result_t result;
+    stimulus_t x;
+    int start;
+    int rise;
+    logic [4:0] expected = way == 1 ? 5'h1f : 5'h02;
+    string what = $sformatf("board_enable %h taken before the lock, way %0d", expected, way);
+
+    axi_write(8'h04, 32'h0000_0104);
+    random_traffic = 1'b1;
+    wait_crossings(30);
+    at_phase(0);
+    core_pin_low();
+    x = empty_crossing();
+    add_centred_track(x, 3);
+    add_centred_track(x, 34);
+    x.anode_stub = {anode(2, 61, 0), anode(2, 60, 0)};
+    send(x);
+    send_idle(10);
+    lock_wanted = 1'b1;
+    wait_cycles(10);
+
+    // rise ends up as R - 2, with axi_clk low in it
+    second_half();
+    start = cycle;
+    rise = start + (way == 2 ? 8 : 4);
+    first_in_reset_from = way == 2 ? start + 5 : rise + 1;
+    fork
+      if (way != 1) axi_transfer(1'b1, 8'h04, 32'h0000_0204, 4'hf, 1'b0, '0, 0, result);
+      begin
+        if (way == 1) begin
+          while (cycle < rise - 2) @(negedge clk);
+          #(period_ns / 4.0);
+          control_pin_low();
+        end
+        while (cycle < rise) @(negedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b1;
+        core_rise = cycle;
+      end
+    join
+    if (way == 1) begin
+      #(100.0);
+      axi_rst_n = 1'b1;
+      control_rise = cycle;
+      after_control_release();
+    end
+    while (!locked) @(negedge clk);
+    if (lock_cycle != rise + 2 || (way != 1 && result.write_handshake != start + 4))
+      fail($sformatf("bench: %s, lock in cycle %0d and handshake ending cycle %0d, planned %0d and %0d", what, lock_cycle,
+                     result.write_handshake, rise + 2, start + 4));
+    wait_crossings(20);
+    random_traffic = 1'b0;
+    drain();
+
+    expect_trigger(way == 1 ? RESET_VALUE[TRIGGER] : 32'h0000_0204, what);
+    if (expected[0]) begin
+      expect_stub(0, 0, 3, 60, 8, what);
+      expect_stub(0, 1, 34, 61, 8, what);
+    end else begin
+      expect_stub_count(0, 0, 1, what);
+      expect_stub(0, 0, 34, 60, 8, what);
+    end
   endtask
 
   // mask_register: TRIGGER read-back, byte strobes and refused writes, with traffic running
