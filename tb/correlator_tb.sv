@@ -1896,7 +1896,9 @@ module correlator_tb;
   // Every crossing has a six-layer track, keyed on one of four half-strips in turn so that no key is
   // dead, and two anode stubs whose wire group and bunch crossing give the crossing number. The
   // delay is written so that the handshake's first clk cycle carries beat 0 of a set crossing.
-  // A raise by k brings back k crossings' stubs, which the window must still hold as used.
+  // A raise by k brings back k crossings' stubs, which the window must still hold as used. The
+  // stub qualities are random, so which stub of a crossing was paired differs from crossing to
+  // crossing, and a used bit kept on the wrong crossing shows.
   task automatic raise_anode_delay();
     int crossings = 190;
     int write_at [$] = '{39, 90, 140};
@@ -1914,7 +1916,7 @@ module correlator_tb;
     for (int n = 0; n < crossings; n++) begin
       x = empty_crossing();
       add_pattern_track(x, 10 + 37 * (n % 4), 0);
-      x.anode_stub = {anode(2, n % 128, n / 128 % 16 + 16), anode(1, n % 128, n / 128 % 16)};
+      x.anode_stub = {anode($urandom_range(3), n % 128, n / 128 % 16 + 16), anode($urandom_range(3), n % 128, n / 128 % 16)};
       send(x);
     end
     lock_core_with_axi_clk(1'b1);
@@ -2310,13 +2312,14 @@ module correlator_tb;
     hold_past_wrap();
   endtask
 
-  // The receiver holds readout_ready low for 4,156 crossings from the first accept. That packet's
-  // header is already at the pins, the second packet waits at the sequencer and the third in the
-  // accept queue. Crossing numbers wrap at 4,096, so by the time the records are read the newest
-  // record written is again only a few dozen crossings past them, and every record must still
-  // count as overwritten.
+  // The receiver holds readout_ready low for 4,156 crossings from the first of 16 accepts, 12
+  // crossings apart. That packet's header is already at the pins, the second packet waits at the
+  // sequencer and the others in the accept queue, one in each of its entries. Crossing numbers wrap
+  // at 4,096, so by the time the records are read the newest record written is again only a few
+  // dozen crossings past them, and every record must still count as overwritten.
   task automatic hold_past_wrap();
-    int accepts [3] = '{668, 680, 692};
+    int first = 668;
+    int accepts = 16;
     int held = 4156;
     int mark;
     stimulus_t x;
@@ -2328,14 +2331,14 @@ module correlator_tb;
     ready_mode = READY_LOW;
     random_traffic = 1'b1;
     lock_core();
-    while (next_free_crossing() <= accepts[2]) begin
+    while (next_free_crossing() < first + 12 * accepts) begin
       int n = next_free_crossing();
       x = random_crossing(cycle);
-      x.l1a = n == accepts[0] || n == accepts[1] || n == accepts[2];
+      x.l1a = n >= first && (n - first) % 12 == 0;
       send(x);
     end
     mark = packet_log.size();
-    while (cycle < lock_cycle + 2 * (accepts[0] + held)) @(negedge clk);
+    while (cycle < lock_cycle + 2 * (first + held)) @(negedge clk);
     ready_mode = READY_HIGH;
     wait_packets_out();
     random_traffic = 1'b0;
@@ -2345,7 +2348,8 @@ module correlator_tb;
 
     expect_packet_flags(mark, 1'b0, 1'b1, "packet held at the pins past the crossing wrap");
     expect_packet_flags(mark + 1, 1'b1, 1'b1, "packet held at the sequencer past the crossing wrap");
-    expect_packet_flags(mark + 2, 1'b1, 1'b1, "packet held in the accept queue past the crossing wrap");
+    for (int k = 2; k < accepts; k++)
+      expect_packet_flags(mark + k, 1'b1, 1'b1, $sformatf("packet %0d held in the accept queue past the crossing wrap", k));
   endtask
 
   // overflow: a full queue drops and counts
