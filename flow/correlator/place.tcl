@@ -26,7 +26,15 @@ foreach blockage [$block getBlockages] {
 
 # global placement around the fixed macros, each strip's logic in its fence
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+# Timing-driven global placement runs without the clear and preset arcs. Through the reset nets, which
+# are not buffered yet, they put every register behind a path of many ns, and the placement's timing
+# weights and virtual repair then kept it from converging: with the arcs its routability inflation
+# reached 27% of the cell area, the top-level region stopped at its iteration limit, and repair found
+# 5,989 slew misses after it. Without them the inflation was 4% and repair found 94 slew and 81
+# capacitance misses (run record Release 11.0 build).
+set sta_preset_clear_arcs_enabled 0
 global_placement -timing_driven -routability_driven -density $place_density
+set sta_preset_clear_arcs_enabled 1
 foreach box $blockages { create_blockage -region $box -soft }
 
 source flow/correlator/scan_stitch.tcl
