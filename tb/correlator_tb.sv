@@ -1947,6 +1947,93 @@ module correlator_tb;
              crossings, repeats);
   endtask
 
+  // Every line place that a pick can mark, one lone stub at a time. At each delay a stub is picked at
+  // position p, and candidates two crossings later see it again at p + 2 and must leave it. Positions
+  // 5 and 6 come back into view only when the delay rises, so those picks are followed by a raise of
+  // four, written while crossing N + 5's beat 0 is at the pins, and the delay is then restored.
+  task automatic mark_every_place();
+    int writes_at [$];
+    int write_values [$];
+    int picks [$];
+    int watch_first [$];
+    int watch_last [$];
+    logic [15:0] picked_stub [$];
+    int n = 0;
+    int block = 0;
+    axi_result_t result;
+    stimulus_t x;
+    stimulus_t crossings [$];
+
+    // plan
+    for (int delay = 0; delay < 16; delay++) begin
+      if (delay > 0) begin
+        writes_at.push_back(n);
+        write_values.push_back(delay);
+        n += 8;
+      end
+      for (int position = 0; position < 7; position++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          int stub_crossing = n + 8;
+          int pick = stub_crossing + delay + position - 3;
+          bit raise = position >= 5;
+          if (raise && delay > 11) continue;
+          while (crossings.size() <= pick + (raise ? 18 : 8)) crossings.push_back(empty_crossing());
+          picked_stub.push_back(anode($urandom_range(3), block % 128, block / 128 % 16 + 16 * slot));
+          x = crossings[stub_crossing];
+          x.anode_stub[16 * slot +: 16] = picked_stub[$];
+          crossings[stub_crossing] = x;
+          picks.push_back(pick);
+          watch_first.push_back(pick + 2);
+          watch_last.push_back(raise ? pick + 5 : pick + 2);
+          for (int k = pick; k <= watch_last[$]; k++) begin
+            if (k == pick + 1) continue;
+            x = crossings[k];
+            add_pattern_track(x, 10 + 37 * (k % 4), 0);
+            crossings[k] = x;
+          end
+          if (raise) begin
+            writes_at.push_back(pick + 5);
+            write_values.push_back(delay + 4);
+            writes_at.push_back(pick + 12);
+            write_values.push_back(delay);
+          end
+          n = pick + (raise ? 18 : 8);
+          block++;
+        end
+      end
+    end
+
+    drain();
+    pulse_resets(1'b1, 1'b0, 0, 2);
+    wait_cycles(4);
+    configure(32'h0000_1f04, 32'h0000_7f00, 32'h0000_0180);
+    foreach (crossings[c]) send(crossings[c]);
+    lock_core_with_axi_clk(1'b1);
+
+    foreach (writes_at[k]) begin
+      while (cycle < lock_cycle + 2 * (writes_at[k] - 1)) @(negedge clk);
+      axi_transfer(1'b1, 8'h08, {17'b0, 7'h7f, 4'b0, 4'(write_values[k])}, 4'hf, 1'b0, '0, 0, result, 1'b1);
+      if (result.lost || result.write_handshake != beat1_cycle(writes_at[k]))
+        fail($sformatf("bench: WINDOW write ended cycle %0d, planned with beat 1 of crossing %0d in cycle %0d",
+                       result.write_handshake, writes_at[k], beat1_cycle(writes_at[k])));
+    end
+    drain();
+
+    // the pick, and nothing for the stub afterwards
+    foreach (picks[b]) begin
+      logic [31:0] stub = stub_of(picks[b], 0);
+      if (!stub[31] || stub[14:3] != picked_stub[b][11:0])
+        fail($sformatf("line places: crossing %0d did not pick the lone stub %h, slot 0 is %h", picks[b], picked_stub[b], stub));
+      for (int k = watch_first[b]; k <= watch_last[b]; k++) begin
+        stub = stub_of(k, 0);
+        if (stub[31])
+          fail($sformatf("line places: the stub %h picked in crossing %0d was paired again in crossing %0d", picked_stub[b],
+                         picks[b], k));
+      end
+    end
+    $display("line places: %0d lone stubs picked over %0d crossings", picks.size(), crossings.size());
+  endtask
+
   task automatic test_ranking();
     stimulus_t x;
     int equal;
@@ -2123,6 +2210,7 @@ module correlator_tb;
 
     // anode delay raised while crossings are in flight
     raise_anode_delay();
+    mark_every_place();
   endtask
 
   // threshold: two-layer tracks at threshold 2
