@@ -10,7 +10,10 @@ the plan with its new sections (Board mask ECO, Area after release 8.0). N1 to
 N3 were found in the trial builds before release 10.0, and N4 to N16 in the
 review of the plan for that release, held the same way with the sections
 Board mask and Release 10.0 build. N17 and N18 were found in the release 10.0
-attempts. Each row gives the failing case, its
+attempts. D1 to D5 are the defects at the pins found after release 10.0, and
+D6 to D11 were found in the review of the plan as changed for them, held the
+same way with the sections on ``anode_window``, ``coincidence``, Record buffer
+and readout and Resets. Each row gives the failing case, its
 severity, the fix now in Correlator plan and Correlator interface, and the
 testbench run or implementation check that covers it.
 
@@ -566,3 +569,93 @@ testbench run or implementation check that covers it.
      - Every spare cell is fixed again after each antenna repair, at global
        route, detailed route and in the ECO rounds.
      - the routed check's spare groups item
+   * - D1. A stub was paired twice after ``anode_delay`` was raised
+     - With a delay of 4 crossing 28 paired a stub of crossing 24. After a
+       raise to 15 from crossing 39, the history took the last 11 crossings'
+       stubs from the new tap a second time, without their used bits, and
+       crossing 39 paired the same stub again.
+     - serious
+     - The stubs and their used bits run along one line, and the window is
+       loaded from it at the delay in force (Correlator interface, Anode
+       window).
+     - bench ``ranking``: the delay raise of the failing case, and a lone stub
+       picked at every position under every delay
+   * - D2. A packet held back for over 4,096 crossings sent other records
+       unflagged
+     - The window tests used 12-bit distances, so the records of the crossings
+       4,096 later passed for the packet's own.
+     - serious
+     - Each packet counts epochs of 1,024 written crossings from its accept,
+       and two force the flags (Correlator plan, Record buffer and readout).
+     - bench ``readout``: ``readout_ready`` low for 4,156 crossings with a
+       packet held, one at the sequencer and 14 queued
+   * - D3. A phase error in the first cycle of a ``STATUS`` clear was lost
+     - The slip is found a cycle after the pins, so an event in the
+       handshake's first ``clk`` cycle set the flag just before the clear
+       acted.
+     - moderate
+     - The clear gives way to a slip found in the cycle before it.
+     - bench ``phase``: a wrong ``hit_first`` two cycles before to one cycle
+       into a clear's handshake, at both lock levels
+   * - D4. A ``board_enable`` change at the end of a core reset missed
+       crossing 0
+     - The hold loaded only in cycles with ``hit_first`` low, although
+       ``hit_first`` is ignored in reset.
+     - moderate
+     - The hold loads in every cycle of a core reset.
+     - bench ``mask_resets``: a write, a control reset and an earlier write
+       ending in the reset's last cycles, with ``hit_first`` high
+   * - D5. The control reset's clear paths into the core were untimed
+     - The timer times through clear and preset arcs only when told to, so the
+       paths from the control reset through the configuration registers into
+       their ``clk`` readers had no check.
+     - moderate
+     - The flow and flat timing turn the arcs on, and flat timing reports the
+       paths in each functional session.
+     - flat timing's control reset rows
+   * - D6. The plan's cycles for the picks left the mark of the used bits
+       open
+     - Read as "candidate 1 picks in cycle 12", the mark one cycle later would
+       come after the line is read for crossing ``N + 2``, which could then
+       pair the same stub.
+     - minor (document)
+     - The plan gives each stage as the edge that registers it: picks at the
+       end of cycle 10, the mark at the end of cycle 11 and the next read at
+       the end of cycle 12.
+     - bench ``ranking``
+   * - D7. The shift of the picks passed to the next crossing was misstated
+     - "The difference of the delays" omits the one position that every stub
+       moves per crossing, which at a constant delay would mask the wrong
+       entry.
+     - minor (document)
+     - The plan gives ``p + 1 + D(N) - D(N + 1)`` with the delays the windows
+       were loaded with.
+     - bench ``ranking``
+   * - D8. The anode data held from cycle 10 was said to serve cycle 13
+     - The plan's stage list suggested the held data had to last until the
+       output registers capture, after the next crossing's picks overwrite it.
+     - minor (document)
+     - The pairs are formed in cycle 11 and registered with the data, and the
+       plan says so.
+     - bench, every run
+   * - D9. The epoch count could restart at the header or the fetch
+     - Counting from the header's or the fetch's own start would let a packet
+       wait about 6,000 crossings in three parts without a forced flag.
+     - serious as read, none in the design
+     - The header and the fetch take over their entry's count, and the plan
+       says so.
+     - bench ``readout``: the queued packets of the long stall
+   * - D10. The header's error flag could not follow the receiver's take
+     - A header held for 600 crossings cannot change its flag, so "until the
+       taking of the header" was open to a reading the stream rule forbids.
+     - minor (document)
+     - Correlator interface, Packets says that the flag is settled the cycle
+       before the header is first driven, and later overwrites show in the
+       trailer.
+     - bench ``readout``
+   * - D11. The control reset was said to act at the next crossing boundary
+     - Each unit reads the configuration as the crossing passes, so a
+       crossing in flight can see either value.
+     - minor (document)
+     - The plan and Correlator interface, Resets treat it as a write.
+     - bench ``axi_reset``

@@ -690,13 +690,21 @@ which must not exceed 2.
        chamber's ends, dead time inside a slice and across slice edges
    * - ``ranking``
      - anode assignment by distance, ties at equal distance, window mask and
-       anode delay, a slice's second key just above another group's first key
+       anode delay, a slice's second key just above another group's first key,
+       ``anode_delay`` raised from 4 to 15 at beat 0 of crossing 39 and then
+       lowered and raised again with no stub paired twice, and a lone stub
+       picked at every position under every delay and left alone by the
+       candidates that see it next (after a raise of four for positions 5 and
+       6)
    * - ``readout``
      - lowest and highest legal latency, an illegal latency write, accepts
        just after a core reset, record windows above one, overwrites flagged in
        the trailer, latency and window changes while accepts wait, headers
        loaded at set cycles around the far end of the written window with the
-       record count saturated
+       record count saturated, and ``readout_ready`` held low for 4,156
+       crossings with one packet being sent, one at the sequencer and 14
+       queued, every later packet flagged in its header and every packet in its
+       trailer
    * - ``overflow``
      - a full accept queue, drops counted in the header and in ``STATUS``
    * - ``core_reset``
@@ -720,7 +728,9 @@ which must not exceed 2.
      - colliding write and read, byte strobes, unmapped addresses, status clear
        against an event, configuration writes during traffic
    * - ``phase``
-     - missing and extra ``hit_first``
+     - missing and extra ``hit_first``, and a wrong ``hit_first`` from two
+       cycles before to one cycle into a ``STATUS`` clear's handshake at both
+       lock levels, where an event in either cycle of the handshake must win
    * - ``mask_boards``, after ``tracks``
      - each board masked alone in traffic and all five together, with the
        masked board's hits and their overlap into the neighbouring slice gone
@@ -728,7 +738,11 @@ which must not exceed 2.
    * - ``mask_edges``, after ``ranking``
      - a noisy masked board beside tracks at its edges
    * - ``mask_resets``, after ``axi_reset``
-     - a control reset and a core reset while boards are masked
+     - a control reset and a core reset while boards are masked, and a
+       ``board_enable`` change in the last cycles of a core reset (a write
+       ending two cycles before the release, a control reset asserting there,
+       and a write four cycles earlier) with ``hit_first`` high until the lock,
+       which crossing 0 must take
    * - ``mask_register``, after ``axi``
      - byte strobes and legality of ``TRIGGER`` writes that carry the mask
    * - ``mask_phase``, after ``phase``
