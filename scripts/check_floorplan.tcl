@@ -405,15 +405,15 @@ proc furthest_register {block registers centres} {
     return $worst
 }
 set near_registers [lmap inst $registers {expr {[lindex [split [$inst getName] /] 0] in $spare_near_units ? $inst : [continue]}}]
-foreach {name limit measured} [list "spare distance" $spare_limit $registers \
-    "spare distance, near units" $spare_near_limit $near_registers] {
+foreach {name item limit measured} [list "spare distance" spare_distance $spare_limit $registers \
+    "spare distance, near units" spare_distance_near $spare_near_limit $near_registers] {
     check $name {
         if {![llength $spare_centres]} { error "no spare group in the top" }
         if {![llength $measured]} { error "no register to measure" }
         lassign [furthest_register $top $measured $spare_centres] register nearest distance
         list [expr {$distance <= $limit}] [format "largest %.1f um centre to centre, %s to %s, of %d registers (at most %.0f um)" \
             $distance $register $nearest [llength $measured] $limit]
-    }
+    } $item
 }
 
 # routing layers
