@@ -17,6 +17,28 @@ partition with timing views written for its new clock pin edge. The figures
 below are from release 10.0's run unless a table names another. Every open
 item is under Limits below.
 
+Changes after release 10.0
+--------------------------
+
+The RTL after release 10.0 changes what the top does at its pins in four cases
+that Correlator interface allows and that release 10.0 gets wrong. None of them
+is in release 10.0's views, and the ports, the register map and the SDC do not
+change.
+
+* An anode stub is paired at most once when ``anode_delay`` changes while
+  crossings are in flight. The window moves as a whole with the delay, and a
+  stub that comes back into it keeps its used bit (Correlator interface, Anode
+  window). Release 10.0 can pair a stub again after a raise of the delay.
+* A packet held back for more than 4,096 crossings, in the accept queue or by
+  ``readout_ready``, has its error flags set for records that were overwritten
+  while it waited. Release 10.0 can send other crossings' records with both
+  flags clear.
+* A phase error in either ``clk`` cycle of a ``STATUS`` clear's handshake
+  leaves ``phase_error`` set. Release 10.0 loses one in the first cycle.
+* Crossing 0 after a core reset takes the ``board_enable`` of the cycle before
+  its ``hit_first``, even when the field changed in the reset's last cycles.
+  Release 10.0 can use the older value.
+
 Changes in release 10.0
 -----------------------
 
@@ -659,6 +681,10 @@ pending list is below with its figure and run.
    * - die area
      - 3,790,846 um2 against at most 3,251,000 um2
      - release 10.0 sign-off (the same outline since release 3.0)
+   * - spare distance by the near units
+     - 101.0 um against at most 100 um, in the placement that CI makes on the
+       placed partition's views; release 10.0's routed top meets it
+     - CI at 58746e8
 
 Release 10.0's top sign-off passed every check but the die-area goal (30
 passed): setup +0.280 ns (``readout_ready`` into the stream slice, ``func`` at

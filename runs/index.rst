@@ -642,3 +642,39 @@ Releases and the closure runs between them are described in
      - 0
      - 0
      - 197,870
+   * - first build of release 11.0, global placement with the clear arcs
+       (:doc:`correlator_release11`)
+     - correlator
+     - 8ad2b53
+     - stopped in placement: top-level region at its iteration limit, 5,989
+       slew misses after it and 17,860 repair buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - placement trials of release 11.0 (:doc:`correlator_release11`)
+     - correlator
+     - 8edf5bf and variants
+     - placement only: release 10.0's RTL with the arcs converged; the new
+       RTL diverged with the arcs and converged without them; the release
+       build's placement repeated that one, functional setup +0.069 ns after
+       repair
+     - +0.069
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top build of the new RTL (:doc:`correlator_release11`)
+     - correlator
+     - 8edf5bf
+     - detailed route not converged when recorded: 3,125 violations after
+       iteration 8; partition rebuilt and signed off (PASS, 29 passed)
+     - -0.121
+     - -0.19
+     - -0.145
+     - 0
+     - 3,125
+     - 

@@ -1,0 +1,214 @@
+Release 11.0 build
+==================
+
+Release 11.0 mends four places where the top broke Correlator interface at the
+pins with input the interface allows, and times the control reset's clear paths
+into the running core. The repairs change the top's RTL and flow, so the top is
+built again from RTL. The partition's RTL and flow are release 10.0's, and it
+is built from them unchanged. This record covers the repairs and their testbench
+evidence, the placement that failed with the clear arcs, and the build of the
+top, whose detailed route did not finish in the time available.
+
+Repairs
+-------
+
+Anode window. The window positions were a history fed from the delay tap, and
+the used bits belonged to window positions. Raising ``anode_delay`` by ``k``
+moved the tap ``k`` crossings back, and the stubs of the last ``k`` crossings
+came into the history a second time without their used bits. Now every stub
+runs along one 22-place line with its used bit, and the seven positions are
+loaded from the line at the delay in force (Correlator plan, ``anode_window``).
+The unit grew from 964 to 3,638 cells after synthesis, once a single shift of the
+whole line replaced seven indexed reads (4,266 cells).
+
+Written window. The header's and the trailer's window tests worked on 12-bit
+distances, so after 4,096 crossings the record of crossing ``r + 4096`` passed
+for ``r``. Each queue entry now counts the epochs of 1,024 written crossings
+that begin while it waits, the header and the fetch carry the count on, and two
+epochs force the flag (Correlator plan, Record buffer and readout).
+
+Phase error and board hold. ``hit_input`` finds a slip from the registered
+``hit_first``, a cycle after the pins, so a slip at the pins in the first
+``clk`` cycle of a ``STATUS`` clear's handshake set the flag just before the
+clear wiped it. The clear now gives way to a slip found in the cycle before.
+Before the lock the board hold loaded only in cycles with ``hit_first`` low,
+although ``hit_first`` means nothing in a core reset, so a ``board_enable``
+change in the reset's last cycles missed crossing 0. The hold now loads in
+every cycle of a core reset.
+
+Each repair has a testbench check that failed on release 10.0's RTL and passes
+on the mended RTL. The four were run on 6292774's RTL and again on 8ad2b53's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - release 10.0's RTL
+   * - ``ranking``
+     - ``anode_delay`` raised from 4 to 15 at beat 0 of crossing 39, then
+       lowered to 5 and raised to 10, no stub paired twice
+     - 16 stubs paired a second time (crossings 39 to 49 and 140 to 144), 48
+       errors, the first ``crossing 39 slot 0: correlated_stub
+       00000000c3c81880, expected 00000000bbc81800``
+   * - ``readout``
+     - ``readout_ready`` low for 4,156 crossings from an accept at crossing
+       668 (latency 16, window 7), with 16 accepts in the queue
+     - 47 errors, the first ``trailer 5a28ce00 of accept 668 lacks the error
+       flag for an overwritten record``
+   * - ``phase``
+     - a wrong ``hit_first`` from two cycles before to one cycle into a
+       ``STATUS`` clear's handshake, at both lock levels
+     - 2 errors, ``wrong hit_first at offset 0 ... STATUS 00000000, expected
+       phase_error 1`` at each lock level
+   * - ``mask_resets``
+     - ``board_enable`` changed in the last cycles of a core reset in three
+       ways, with ``hit_first`` high until the lock
+     - 9 errors, crossing 0 masked with 0x01 in all three
+
+The mutant draw of the mended RTL left two survivors, the age of one accept
+queue entry and a place constant in the anode window's used-bit marking. The
+held-back readout now fills all 16 queue entries, and a sweep in ``ranking``
+picks a lone stub at every position under every delay. With both, the draw
+caught 30 of 30 and 20 of 20 (``signoff run --only coverage,mutants`` at
+8edf5bf's bench, coverage 3 of 3 items).
+
+Control reset clear paths
+-------------------------
+
+OpenSTA times through clear and preset arcs only with
+``sta_preset_clear_arcs_enabled`` set, so the paths from the synchronized
+control reset through the configuration registers' clear arcs into their
+``clk`` readers had no check anywhere. The top's settings now set it, so every
+repair of the flow sees those paths, and each functional flat-timing session
+counts them, times them at its corner and reports the worst in
+``control_reset.rpt``. The summary fails when a functional session finds none
+or one misses, and its negative case gives it a session with none and one with
+-0.100 ns of hold. On the partition's synthesized netlist, with the arcs off a
+search through its 835 clear pins found only the recovery checks at the pins,
+and with them on 1,167 paths beyond them. The session's search and report ran
+on the top's global-routed database with estimated parasitics (Top build
+below). No routed top of the new RTL exists yet, so ``make flat-timing`` and
+its negative case have not run. The summary alone was run on two sets of
+hand-written session files: it passed the set with the figures of the global
+route and failed the set with no setup path in ``func_ss`` and -0.100 ns of
+hold in ``func_ff``, with the two lines that the negative case looks for.
+
+Placement with the clear arcs
+-----------------------------
+
+The first build of the new RTL ran its timing-driven global placement with the
+arcs on. Its top-level region stopped at the iteration limit (GPL-1010), the
+routability inflation reached 27% of the cell area, and the repair after it
+found 5,989 slew and 1,866 capacitance misses and put in 17,860 buffers. The
+stage was stopped 68 minutes in, during its setup repair. Three placements of the
+same flow then separated the causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - global placement
+     - repair after it
+   * - new RTL, arcs on (first build)
+     - top-level region at its limit, inflation 26.6%, timing 25.0%
+     - 5,989 slew and 1,866 capacitance misses, 17,860 buffers
+   * - release 10.0's RTL, arcs on
+     - converged, inflation 17.6%, timing 22.8%
+     - 149 slew and 91 capacitance misses, 381 buffers
+   * - new RTL, arcs on, no reset read in ``hit_input``
+     - diverged (GPL-0305)
+     - none
+   * - new RTL, arcs off
+     - converged, inflation 3.9%, timing 16.9%
+     - 94 slew and 81 capacitance misses, 393 buffers
+
+Through the reset nets, which nothing has buffered yet, the arcs put every
+register behind a path of many ns, and the placement's timing weights and
+virtual repair worked on those. Global placement now runs with the arcs off,
+and they are on again for the repair that follows it and for every later stage
+(76c04b9). The release build's placement repeated the last row, and its
+functional setup after repair was +0.069 ns.
+
+Top build
+---------
+
+The partition was built from release 10.0's RTL and flow in about 40 minutes, and its
+sign-off gave ``SIGNOFF PASS pattern_finder: 29 passed`` with setup +0.284 ns
+and hold +0.062 ns, release 10.0's figures (2,326 s, held to seven cores). Both
+``size`` checks pass at the limits set to the specification's estimates: the
+partition's 14,903 logic cells (15,749 synthesized) against 25,500, and the
+top's 10,895 (11,986 synthesized) against 22,500.
+
+The top was built on those views from 8edf5bf, from placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - 15,773 cells; functional setup +0.069 ns at ss after repair; south
+       strip 25.7%, band 19.7%; spare distance 134.2 um at most, 90.6 um by
+       the near units (floorplan check)
+   * - tree
+     - 286 trim cells; furthest port register +0.264 ns from the mean at ss
+       (``u_hit_input``) and +0.101 ns at ff, bound 0.45 ns
+   * - repair after the trees
+     - functional setup -0.197 ns and ff hold -0.489 ns before, +0.078 and
+       -0.111 ns after; the hold misses left are scan links from
+       ``u_coincidence`` and ``u_anode_window`` into ``u_record_builder``'s
+       ``SCD`` pins, whose clock comes 0.43 ns later
+   * - global route
+     - no overflow after steering (channels 46, 47 and 56 nets in the guides)
+       and after each repair round; functional setup -0.121 ns and ff hold
+       -0.145 ns after the antenna round. The setup miss is a core reset path
+       through a readout buffer register's clear arc into the read sequencer's
+       distance arithmetic, which the clear arcs bring into timing.
+   * - control reset clear paths on the global routes
+     - 359 ``clk`` endpoints behind the 73 clear pins of ``axi_clk``
+       registers; setup +1.070 ns at ss (into the anode window through
+       ``cfg_anode_delay``), hold +1.105 ns at ff
+
+The detailed route converged far more slowly than release 10.0's, which took
+36 iterations and 6,855 s in all. Its wire is 1,863,550 um after iteration 7,
+against release 10.0's 1,534,993 um routed, and most violations are met1
+shorts and spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time (s)
+   * - 0
+     - 43,061
+     - 455
+   * - 1
+     - 31,655
+     - 484
+   * - 2
+     - 30,902
+     - 455
+   * - 3
+     - 15,046
+     - 959
+   * - 4
+     - 8,757
+     - 751
+   * - 5
+     - 5,465
+     - 663
+   * - 6
+     - 4,549
+     - 485
+   * - 7
+     - 3,892
+     - 420
+   * - 8
+     - 3,125
+     - 776
+
+The ECO rounds, the final stage, the top's sign-off, the own checks and the
+hand-off have not run on the new RTL. Where the route's violations lie has not
+been mapped, and nothing in the flow was changed for them.

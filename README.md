@@ -49,12 +49,12 @@ Runs named by release or closure run are described in the release notes.
 | die area (goal) | top at most 3,251,000 um2, partition at most 381,000 um2 | top 3,790,846 um2, partition 380,800 um2 | release 2.0 |
 | channels between partitions | at most 40 um, half the tracks for signals | 39.68 um; 28, 55 and 55 signals against 64 (45, 55 and 44 in release 9.0) | release 10.0, routed-check |
 | outline | about 2:1 | 2,952.7 x 1,283.8 um, 2.30:1 | run record Top-level first route |
-| partition size | about 17,000 cells | 15,749 synthesized, 17,456 placed (PATTERNS = 7) | run record Trial synthesis for PATTERNS, partition sign-off |
-| top's own size | about 15,000 cells | 8,874 synthesized, 17,359 placed (with 644 spare cells, the trees and the antenna diodes) | release 10.0 |
+| partition size | about 17,000 cells | 15,749 synthesized (14,903 logic cells against the `size` bar of 25,500), 17,456 placed (PATTERNS = 7) | run record Trial synthesis for PATTERNS, partition sign-off |
+| top's own size | about 15,000 cells | 8,874 synthesized, 17,359 placed (with 644 spare cells, the trees and the antenna diodes); the new RTL 11,986 synthesized (10,895 logic cells against the `size` bar of 22,500) | release 10.0; 8ad2b53 |
 | placed cells in all | about 83,000 | 87,183 (taps aside) | release 10.0, routed-check |
 | spare cells | about 3% of the top's cells, a group within 150 um of every top register | 46 groups of 14; 142.3 um at most, 93.7 um by the merge, coincidence and readout registers (at most 100 um) | release 10.0, routed-check |
-| coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100% | release 10.0 |
-| mutants caught (all / control) | at least 85% / 70% | correlator 100% / 100%, pattern_finder 100% / 100% | release 10.0 |
+| coverage, lines and branches | at least 90% | correlator 99.7% / 99.6%, pattern_finder 100% / 100%; the new RTL 99.7% / 99.6% | release 10.0; 8edf5bf |
+| mutants caught (all / control) | at least 85% / 70% | correlator 100% / 100%, pattern_finder 100% / 100%; the new RTL 100% / 100% | release 10.0; 8edf5bf |
 | scan chains | at most 700 flops, one clock each | partition 4 x 645; top 7 on clk (381 at most) and 1 on axi_clk (75); all 24 flush in simulation | release 10.0, scan-shift |
 
 ## Status
@@ -81,6 +81,27 @@ A second run of the top's sign-off on the release's build, without
 (not signed off): 31 passed; open: goals`, with `record` passing (17 of 17
 items).
 
+Since release 10.0 the RTL at the head of `main` mends four behaviours at the
+pins that Correlator interface allows and release 10.0 gets wrong: an anode
+stub paired twice after a raise of `anode_delay`, error flags clear after a
+wait of over 4,096 crossings, a phase error lost in the first cycle of a
+`STATUS` clear, and a `board_enable` change at the end of a core reset missed
+by crossing 0. The flow's repair and flat timing now also time the control
+reset's clear paths into the running core (run record Release 11.0 build).
+These repairs are not in any layout yet, so release 10.0's views still have
+the four faults. The testbench has a check for each that fails on release
+10.0's RTL and passes on the new one, and at 8edf5bf's bench every run
+passes, coverage is 99.71% of lines and 99.61% of branches, and the mutant
+draw is caught in full (30 of 30 and 20 of 20).
+
+| step on the new RTL | result |
+|---|---|
+| `size` at both levels with the limits at the specification's estimates | partition 14,903 logic cells (15,749 synthesized) against 25,500; top 10,895 (11,986 synthesized) against 22,500 |
+| partition build and `signoff run signoff/pattern_finder.toml` | rebuilt from release 10.0's RTL and flow: `SIGNOFF PASS pattern_finder: 29 passed`, setup +0.284 ns and hold +0.062 ns as in release 10.0 |
+| first top build (8ad2b53) | stopped in placement: with the clear arcs on, global placement did not converge and repair added 17,860 buffers |
+| top build (8edf5bf) | placement, trees and global route passed (functional setup +0.069, +0.078 and -0.121 ns at ss after each stage's repair, the last a core reset path through a clear arc); detailed route at 3,125 violations after 9 iterations (about 100 minutes), not finished in the time available (run record Release 11.0 build) |
+| ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
+
 Known weaknesses and open items:
 
 * The builder balances the top's registers against the partitions behind the
@@ -92,13 +113,19 @@ Known weaknesses and open items:
 * The partition's bench list is locked, so the new runs (`threshold_one`,
   `dead_neighbours`, `stretch_probes`) are chained only in the top's bench.
 * A third mutant draw of the top (`--seed 3`) beyond the required one left
-  four survivors. Two are caught by checks added to `ranking` and `readout`
-  after the release commit (3e28b10, 3c98534), and two change no output under
-  any input that the interface allows (Correlator plan, Verification). The
-  release run's bench, coverage and mutant figures are from the bench without
-  those checks. With them, `signoff run --only` gave every bench run passing,
-  coverage unchanged at 99.69% / 99.57%, the required draw 30 of 30 and 20 of
-  20, and the third draw 28 of 30 and 20 of 20.
+  four survivors on release 10.0's RTL. Two are caught by checks in `ranking`
+  and `readout`, and two change no output under any input that the interface
+  allows (Correlator plan, Verification). That draw was not repeated on the
+  new RTL.
+* The sign-off command times no path through a flop's clear or preset arc, so
+  the control reset's paths through the control registers into the `clk`
+  domain are timed by the flow's repair and by flat timing alone
+  (`flat-timing`, its control reset rows).
+* The spare cover aims 10 um inside the spare distance limits, which CI's
+  placement on the placed partition views overran: a readout register lies
+  101.0 um from its group against 100 um, listed in `signoff/pending`. The
+  top build's placement at 8edf5bf, on the routed partition's views, has
+  90.6 um.
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
@@ -121,8 +148,9 @@ Known weaknesses and open items:
 | `scripts/` | build helpers, the floorplan and routed checks, flat timing, IR drop, the clock pin and partition latency reports, the CI and sign-off steps |
 | `tests/` | scan-shift and four-state simulations, the bad inputs that each own check must reject (`cases/`), and the planted RTL fault (`faults/`) |
 
-Releases 8.0 and 9.0 are rebuilt by `make signoff` from their own commits,
-155e425 and 67c7b98 (release notes).
+Releases 8.0, 9.0 and 10.0 are rebuilt by `make signoff` from their own
+commits, 155e425, 67c7b98 and 478cb8f (release notes). No ECO or metal patch
+of a layout is kept outside the flow.
 
 ## Building
 
@@ -145,7 +173,7 @@ The top's stages after placement are these:
 
 | stage | work |
 |---|---|
-| `4_place` | placement, scan stitching, and the 46 spare groups, fixed once legalized |
+| `4_place` | timing-driven global placement (without the clear and preset arcs, run record Release 11.0 build), scan stitching, and the spare groups, fixed once legalized |
 | `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, and the bound of 0.45 ns on the port registers at ss and ff |
 | `6_cts` | repair after the trees, on the views written for the pin's edge, with every `clk` port timed against the harder of the top's and the flat mean arrival |
 | `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic) |
@@ -173,7 +201,7 @@ PASS` signs a level off. `runs/signoff.csv` is written by the release's
 |---|---|
 | `scan-shift` | flushes every chain of both levels in simulation; the spare flops are the only flops on no chain |
 | `four-state` | no control output unknown after reset, with readout traffic |
-| `flat-timing` | times both levels' netlists and parasitics at ss and ff, with each instance's port slack and the clock arrival at both levels' port registers, and fails on a setup miss or on hold under 0.03 ns at ff unless the `flat_timing` row in `signoff/pending` lists it |
+| `flat-timing` | times both levels' netlists and parasitics at ss and ff through the flops' clear and preset arcs as well, with each instance's port slack, the clock arrival at both levels' port registers and the paths from the control reset through the control registers' clear arcs into the `clk` domain, and fails on a setup miss, on hold under 0.03 ns at ff, or on a functional session with no such control reset path, unless the `flat_timing` row in `signoff/pending` lists it |
 | `ir-drop` | static drop at the plan's feed points |
 | `routed-check` | utilization, channel widths and their signals, pin sides, the outline, and the spare groups (complete, fixed, every top register within 150 um of one, 100 um by the merge, coincidence and readout registers) on the routed databases |
 | `tree-check-negative` | the tree stage's port-register bound on the built trees with one hit register clocked three delay cells late |
@@ -213,3 +241,8 @@ release 10.0's run, it passed in 802 s. At 06d8271, alone on the machine,
 `.ci/run` from a clean clone with an empty environment and `HOME` ended
 `ci: 9 passed, 0 failed` in 623 s (the top's bench lane 540 s, with the
 checks added to `ranking` and `readout`).
+At 58746e8, from a clean clone with an empty environment and `HOME`, held to
+seven cores beside the top build's detailed route, `.ci/run` ended `ci: 9
+passed, 0 failed` in 1,417 s (the top's function lane set the time, with the
+line-place sweep and the long readout stall in its bench). Its floorplan check
+printed the near-unit spare distance as OPEN (101.0 um, `signoff/pending`).
