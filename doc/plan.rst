@@ -772,7 +772,8 @@ four survivors, and two are now caught: a stuck rank bit in a slice's
 best-two compare (the second key check in ``ranking``) and the low bit of the
 saturated records-written count toggling (the window-end pairs in
 ``readout``). The other two change no output under any input that the
-interface allows, so no test is written for them:
+interface allows, so no test is written for them, and the same draw on the RTL
+after release 10.0 leaves the same two:
 
 * The term of slice 3's second candidate for candidate 2 in the merge's
   second-place selection only matters when exactly two candidates, one of

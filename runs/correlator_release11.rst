@@ -208,7 +208,20 @@ shorts and spacing.
    * - 8
      - 3,125
      - 776
+   * - 9
+     - 2,241
+     - 1,361
+   * - 10
+     - 1,449
+     - 1,076
+   * - 11
+     - 1,070
+     - 976
 
-The ECO rounds, the final stage, the top's sign-off, the own checks and the
-hand-off have not run on the new RTL. Where the route's violations lie has not
-been mapped, and nothing in the flow was changed for them.
+From iteration 9 on the router kept fewer than two of its eight threads busy
+(54 minutes of CPU time in 22 minutes for iteration 9, 28 in 16 for iteration
+11), which points to a few dense regions. The build was stopped with the
+session, after 150 minutes of detailed route. The ECO rounds, the final stage,
+the top's sign-off, the own checks and the hand-off have not run on the new
+RTL. Where the route's violations lie has not been mapped, and nothing in the
+flow was changed for them.

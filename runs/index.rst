@@ -670,11 +670,11 @@ Releases and the closure runs between them are described in
    * - top build of the new RTL (:doc:`correlator_release11`)
      - correlator
      - 8edf5bf
-     - detailed route not converged when recorded: 3,125 violations after
-       iteration 8; partition rebuilt and signed off (PASS, 29 passed)
+     - detailed route stopped unfinished: 1,070 violations after iteration
+       11, 150 minutes; partition rebuilt and signed off (PASS, 29 passed)
      - -0.121
      - -0.19
      - -0.145
      - 0
-     - 3,125
+     - 1,070
      - 

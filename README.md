@@ -99,7 +99,7 @@ draw is caught in full (30 of 30 and 20 of 20).
 | `size` at both levels with the limits at the specification's estimates | partition 14,903 logic cells (15,749 synthesized) against 25,500; top 10,895 (11,986 synthesized) against 22,500 |
 | partition build and `signoff run signoff/pattern_finder.toml` | rebuilt from release 10.0's RTL and flow: `SIGNOFF PASS pattern_finder: 29 passed`, setup +0.284 ns and hold +0.062 ns as in release 10.0 |
 | first top build (8ad2b53) | stopped in placement: with the clear arcs on, global placement did not converge and repair added 17,860 buffers |
-| top build (8edf5bf) | placement, trees and global route passed (functional setup +0.069, +0.078 and -0.121 ns at ss after each stage's repair, the last a core reset path through a clear arc); detailed route at 3,125 violations after 9 iterations (about 100 minutes), not finished in the time available (run record Release 11.0 build) |
+| top build (8edf5bf) | placement, trees and global route passed (functional setup +0.069, +0.078 and -0.121 ns at ss after each stage's repair, the last a core reset path through a clear arc); detailed route at 1,070 violations after 12 iterations (150 minutes), stopped unfinished with the session (run record Release 11.0 build) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
 
 Known weaknesses and open items:
@@ -115,8 +115,9 @@ Known weaknesses and open items:
 * A third mutant draw of the top (`--seed 3`) beyond the required one left
   four survivors on release 10.0's RTL. Two are caught by checks in `ranking`
   and `readout`, and two change no output under any input that the interface
-  allows (Correlator plan, Verification). That draw was not repeated on the
-  new RTL.
+  allows (Correlator plan, Verification). On the new RTL, with 8edf5bf's
+  bench, that draw caught 28 of 30 and 20 of 20, and the two survivors are
+  the same two.
 * The sign-off command times no path through a flop's clear or preset arc, so
   the control reset's paths through the control registers into the `clk`
   domain are timed by the flow's repair and by flat timing alone
