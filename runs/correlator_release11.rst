@@ -223,5 +223,47 @@ From iteration 9 on the router kept fewer than two of its eight threads busy
 11), which points to a few dense regions. The build was stopped with the
 session, after 150 minutes of detailed route. The ECO rounds, the final stage,
 the top's sign-off, the own checks and the hand-off have not run on the new
-RTL. Where the route's violations lie has not been mapped, and nothing in the
-flow was changed for them.
+RTL.
+
+Detailed route hotspots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stopped route's global-routed database was routed again for two iterations
+only, at twelve threads, to write the router's markers (a diagnostic, outside
+the flow). Iteration 0 again ended at 43,061 violations. The 16,297 markers
+written after iteration 1 lie as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers
+     - nets of
+   * - south strip (y below 170 um)
+     - 11,508
+     - anode window 4,951, coincidence 2,002, candidate merge 1,324,
+       hit input 516, supply 1,115
+   * - band (y 700 to 900 um)
+     - 4,418
+     - readout buffer 4,168
+   * - north strip
+     - 370
+     - control 234
+
+By type they are met1 shorts (8,145) and spacing (3,771), then met2 (2,883)
+and met3 (1,381). In the south strip they fill x 860 to 2,300 um, where the
+placement put the strip's logic: measured in 20 um squares, the cells there
+cover 40 to 60% of the area and up to 104%, while the strip as a whole is at
+about 28% and its two ends are nearly empty. The global router saw no overflow,
+since the top's layer adjustments leave met1 almost wholly to it; the detailed
+router meets the cells' met1 pins there. The new anode window alone has 3,638
+cells and a 704-bit line whose loads lie 32 bits apart, in that part of the
+strip.
+
+The global placement now pads each cell by two sites on either side
+(``place.tcl``), so that the target density of 0.40 counts a cell with its
+padding and the logic spreads further along its strip. The trigger region's
+padded utilization at the start of global placement is 29.6% (21.3% without
+padding), the readout region's 22.8%; the control region's 46.6% made the
+placer raise that region's target to 0.47. The same build widens the spare
+cover's aim from 10 to 20 um inside the limits.
