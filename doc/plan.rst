@@ -447,14 +447,6 @@ edges. They are only tied off, which is what the 20 um gaps and the north strip
 are for. The gaps and channels hold repeaters only and are soft-blocked for
 other cells.
 
-Each strip's logic is placed in its fence at a target density of 0.40, with
-every cell padded by two sites on either side in global placement, so that
-the strip's logic spreads along the strip and leaves room for the cells'
-met1 pins. Without the padding, the logic of the south strip, which holds the
-anode window's 704-bit line, gathered in the middle of the strip at 40% to
-100% of the area, and the detailed router met some 23,000 met1 shorts there
-(run record Release 11.0 build, Detailed route hotspots).
-
 Partitions route on met1 to met4. The top routes signals on met1 to met4 in its
 own area and the channels, and carries its grid on met5. A partition has met1
 rails and met4 straps, with its ``VPWR`` and ``VGND`` pins on met4. The top has
@@ -1083,9 +1075,9 @@ between the flow's timing and sign-off's. Setup stays at zero or above in both.
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only change needs cells that are already placed. The top gets 70
-spare groups (34 in the south strip, 34 in the band and 2 in the north strip),
-980 cells with their ties, about 6% of the top's 16,352 placed cells. Each group holds two scan flops with
+A metal-only change needs cells that are already placed. The top gets 46
+spare groups (23 in the south strip, 21 in the band and 2 in the north strip),
+644 cells with their ties, about 4% of the top's own cells. Each group holds two scan flops with
 reset (``sdfrtp_1``), two ``nand2_1``, two ``nor2_1``, two ``inv_1``, a
 ``mux2_1``, an ``and2_1``, an ``a21oi_1``, an ``o21ai_1`` and an ``xor2_1``,
 13 cells, with a ``conb_1`` whose low output ties every input. The flops'
@@ -1103,11 +1095,9 @@ which puts the groups about 130 um apart along the strip. In the band (113.6
 um) the reach along it is 93 um, so the groups stand at most 186 um apart, and
 the control registers in the north strip need only a few. In the merge and coincidence cluster and beside the readout
 registers, where the paths are shortest of slack, the groups cover a radius
-of 100 um instead. The cover aims 20 um inside both radii, since later stages
-still move the registers a little: with an aim of 10 um, a placement on the
-placed partition's views left a readout register 101.0 um from its group. The
-wider aim, and the padded placement that spreads the strips' logic along them
-(Floorplan), are why it needs 70 groups rather than about 40. The groups are placed from the registers' places after
+of 100 um instead. The cover aims 10 um inside both radii, since later stages
+still move the registers a little, which is why it needs 46 groups rather
+than about 40. The groups are placed from the registers' places after
 global placement and scan stitching, are legalized with the rest and are then
 fixed, so that no later stage moves them. The routed check reports the largest
 register-to-group distance and fails above 150 um.

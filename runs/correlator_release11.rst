@@ -260,10 +260,50 @@ router meets the cells' met1 pins there. The new anode window alone has 3,638
 cells and a 704-bit line whose loads lie 32 bits apart, in that part of the
 strip.
 
-The global placement now pads each cell by two sites on either side
-(``place.tcl``), so that the target density of 0.40 counts a cell with its
-padding and the logic spreads further along its strip. The trigger region's
-padded utilization at the start of global placement is 29.6% (21.3% without
-padding), the readout region's 22.8%; the control region's 46.6% made the
-placer raise that region's target to 0.47. The same build widens the spare
-cover's aim from 10 to 20 um inside the limits.
+Four changes aimed at those regions were tried on the same RTL and partition
+views, each from the stage that it changes, and judged at global route or at
+the detailed route's first iterations. Each also aimed the spare cover 20 um
+inside its limits instead of 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placement
+     - global route
+     - outcome
+   * - global placement pads each cell by two sites (a91db6b)
+     - south strip logic from x 500 to 2,350 um at 20 to 40% per square;
+       functional setup +0.022 ns; 70 spare groups
+     - 2,828,551 um of guides (2,216,176 um at 8edf5bf); overflow 573, 499 of
+       it in cells with no capacity over the partitions next to channel 2-3
+       and over the SRAMs by the middle gap; 253 nets cross the partition
+       row (169 at 8edf5bf), and no channel had room to steer into
+     - stopped at global route
+   * - global placement pads each cell by one site
+     - functional setup +0.063 ns; 63 spare groups
+     - 2,435,596 um; overflow 9, and 1 after three steering passes; 186
+       crossing nets; functional setup -1.144 ns (TNS -84.66 ns) and ff hold
+       -0.166 ns after the repair rounds
+     - stopped at global route
+   * - the last legalization of placement keeps one site free on either side
+       of every cell
+     - functional setup -0.059 ns; 58 spare groups
+     - 2,216,728 um, no overflow, channels 41, 49 and 58; functional setup
+       +0.015 ns, ff hold -0.166 ns. A diode of the antenna rounds filled a
+       two-site gap beside an npc-padded ``and2_0`` and broke its padding, so
+       the diodes were padded too.
+     - detailed route 42,774 and 30,993 violations after iterations 0 and 1,
+       against 43,061 and 31,655 without the free sites; stopped
+   * - the same, and the global router holds back 40% of met1 instead of 10%
+     - as above
+     - 2,520,894 um; overflow 714 (met3 306, met1 229, met2 122, met4 85)
+       before steering
+     - stopped during steering
+
+Spreading the cells along the strips lengthens the nets that fan out along
+them and takes more of them across the partition row, and holding met1 back
+leaves the strips short of horizontal tracks; free sites between the cells did
+not change the router's start. None of the four goes into the flow, which is
+8edf5bf's. The release build continues 8edf5bf's detailed route from its
+global-routed database.

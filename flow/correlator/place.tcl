@@ -33,13 +33,7 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 # 5,989 slew misses after it. Without them the inflation was 4% and repair found 94 slew and 81
 # capacitance misses (run record Release 11.0 build).
 set sta_preset_clear_arcs_enabled 0
-# Each cell is padded by two sites on either side. Without it the south strip's logic gathered in its
-# middle at 40 to 100% of each 20 um square, and the detailed route began with 43,061 violations,
-# 23,173 of them met1 shorts, among the anode window's, coincidence's and readout buffer's pins
-# (run record Release 11.0 build, Detailed route hotspots).
-set place_padding 2
-global_placement -timing_driven -routability_driven -density $place_density \
-    -pad_left $place_padding -pad_right $place_padding
+global_placement -timing_driven -routability_driven -density $place_density
 set sta_preset_clear_arcs_enabled 1
 foreach box $blockages { create_blockage -region $box -soft }
 

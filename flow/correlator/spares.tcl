@@ -16,12 +16,11 @@ set spare_masters {
 }
 
 # Every register must end within 150 um of a group (Manhattan, centre to centre), and within 100 um
-# in the candidate merge and coincidence cluster and by the readout registers. The cover aims 20 um
-# inside both, since legalization and repair still move the registers and spread each group's cells:
-# with 10 um, a placement on the placed partition's views left a readout register 101.0 um from its group.
+# in the candidate merge and coincidence cluster and by the readout registers. The cover aims 10 um
+# inside both, since legalization and repair still move the registers and spread each group's cells.
 set spare_limit 150.0
 set spare_near_limit 100.0
-set spare_margin 20.0
+set spare_margin 10.0
 set spare_near_units {u_candidate_merge u_coincidence u_readout_buffer u_stream_slice u_record_builder}
 set spare_pitch 10.0
 # Targets keep four rows from a strip's edges, so that a group legalizes inside its strip.
