@@ -305,5 +305,67 @@ Spreading the cells along the strips lengthens the nets that fan out along
 them and takes more of them across the partition row, and holding met1 back
 leaves the strips short of horizontal tracks; free sites between the cells did
 not change the router's start. None of the four goes into the flow, which is
-8edf5bf's. The release build continues 8edf5bf's detailed route from its
-global-routed database.
+8edf5bf's, and 8edf5bf's detailed route was run on from its global-routed
+database (Continued detailed route, below).
+
+One more trial changes the floorplan: the south strip is sized for 460
+horizontal tracks instead of 400 (``strip_tracks`` in the top's settings), which
+makes it 193.12 um high instead of 168.64 um and the die 2,952.74 x 1,311.04 um.
+Its placement had functional setup +0.068 ns and 52 spare groups; its global
+route had no overflow before or after steering, 2,179,068 um of guides,
+channels 60, 45 and 65, and functional setup -0.074 ns and ff hold -0.165 ns
+after the repair rounds (3,132 s for the stage). Its detailed route began with
+35,105 violations after iteration 0 (17,398 met1 shorts), against 43,061
+(23,173) at 8edf5bf, and 24,687 after iteration 1, against 31,655. Channel 2-3's 65 nets in the guides stand
+above the plan's 64, and the die grows by 2.1%, so this trial is a lead for
+the next build of the top, not a change of the flow.
+
+Continued detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+8edf5bf's detailed route was run again from the same global-routed database
+(the stages before it unchanged), beside the trials above. It repeated the
+first run's counts to iteration 11 and went on as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time (s)
+   * - 12
+     - 856
+     - 1,064
+   * - 13
+     - 642
+     - 813
+   * - 14
+     - 588
+     - 541
+   * - 15
+     - 532
+     - 604
+   * - 16
+     - 475
+     - 450
+   * - 17
+     - 1,030
+     - 617
+   * - 18
+     - 365
+     - 1,435
+   * - 19
+     - 124
+     - 624
+   * - 20
+     - 102
+     - 358
+   * - 21
+     - 95
+     - 318
+
+Its iterations 0 to 21 took 16,794 s. From iteration 13 on each took 5 to 24
+minutes, and the count rose once, at iteration 17, as the router changed its
+rip-up. The run was still in detailed route, at 95 violations after iteration
+21, when the session had to land; the ECO rounds, the final stage, the top's
+sign-off, the own checks and the hand-off of release 11.0 have not run.

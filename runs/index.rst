@@ -671,10 +671,68 @@ Releases and the closure runs between them are described in
      - correlator
      - 8edf5bf
      - detailed route stopped unfinished: 1,070 violations after iteration
-       11, 150 minutes; partition rebuilt and signed off (PASS, 29 passed)
+       11, 150 minutes; run again from the same global-routed database,
+       95 violations after iteration 21 (16,794 s), stopped unfinished; partition rebuilt and signed off (PASS, 29 passed)
      - -0.121
      - -0.19
      - -0.145
      - 0
-     - 1,070
+     - 95
+     - 
+   * - route hotspot trial: global placement padded by two sites
+       (:doc:`correlator_release11`)
+     - correlator
+     - a91db6b
+     - stopped at global route: overflow 573, 253 nets across the partition
+       row
+     - +0.022
+     - 
+     - 
+     - 573
+     - 
+     - 
+   * - route hotspot trial: global placement padded by one site
+       (:doc:`correlator_release11`)
+     - correlator
+     - a91db6b, padding 1
+     - stopped at global route: functional setup -1.144 ns after repair
+     - -1.144
+     - -84.66
+     - -0.166
+     - 1
+     - 
+     - 
+   * - route hotspot trial: one free site beside every cell in the last
+       legalization (:doc:`correlator_release11`)
+     - correlator
+     - a91db6b, legalization padding
+     - detailed route stopped after iteration 1: 42,774 and 30,993
+       violations, as without the free sites
+     - +0.015
+     - 0
+     - -0.166
+     - 0
+     - 30,993
+     - 
+   * - route hotspot trial: the same, met1 held back by 40%
+       (:doc:`correlator_release11`)
+     - correlator
+     - a91db6b, legalization padding, met1 0.4
+     - stopped at global route: overflow 714 before steering
+     - 
+     - 
+     - 
+     - 714
+     - 
+     - 
+   * - route hotspot trial: south strip sized for 460 tracks, 193.12 um high
+       (:doc:`correlator_release11`)
+     - correlator
+     - d26b425, ``strip_tracks`` south 460
+     - detailed route at 24,687 violations after iteration 1, stopped
+     - -0.074
+     - -0.08
+     - -0.165
+     - 0
+     - 24,687
      - 
