@@ -316,7 +316,8 @@ route had no overflow before or after steering, 2,179,068 um of guides,
 channels 60, 45 and 65, and functional setup -0.074 ns and ff hold -0.165 ns
 after the repair rounds (3,132 s for the stage). Its detailed route began with
 35,105 violations after iteration 0 (17,398 met1 shorts), against 43,061
-(23,173) at 8edf5bf, and 24,687 after iteration 1, against 31,655. Channel 2-3's 65 nets in the guides stand
+(23,173) at 8edf5bf, 24,687 after iteration 1 against 31,655, and 22,661
+after iteration 2 against 30,902; it was stopped with the session. Channel 2-3's 65 nets in the guides stand
 above the plan's 64, and the die grows by 2.1%, so this trial is a lead for
 the next build of the top, not a change of the flow.
 
@@ -363,9 +364,13 @@ first run's counts to iteration 11 and went on as follows.
    * - 21
      - 95
      - 318
+   * - 22
+     - 86
+     - 738
 
-Its iterations 0 to 21 took 16,794 s. From iteration 13 on each took 5 to 24
+Its iterations 0 to 22 took 17,532 s. From iteration 13 on each took 5 to 24
 minutes, and the count rose once, at iteration 17, as the router changed its
-rip-up. The run was still in detailed route, at 95 violations after iteration
-21, when the session had to land; the ECO rounds, the final stage, the top's
+rip-up. Iteration 22 ran on one thread (738 s of CPU time in 738 s). The run
+was still in detailed route, at 86 violations after iteration 22, when the
+session had to land; the ECO rounds, the final stage, the top's
 sign-off, the own checks and the hand-off of release 11.0 have not run.

@@ -672,12 +672,12 @@ Releases and the closure runs between them are described in
      - 8edf5bf
      - detailed route stopped unfinished: 1,070 violations after iteration
        11, 150 minutes; run again from the same global-routed database,
-       95 violations after iteration 21 (16,794 s), stopped unfinished; partition rebuilt and signed off (PASS, 29 passed)
+       86 violations after iteration 22 (17,532 s), stopped unfinished; partition rebuilt and signed off (PASS, 29 passed)
      - -0.121
      - -0.19
      - -0.145
      - 0
-     - 95
+     - 86
      - 
    * - route hotspot trial: global placement padded by two sites
        (:doc:`correlator_release11`)
@@ -729,10 +729,10 @@ Releases and the closure runs between them are described in
        (:doc:`correlator_release11`)
      - correlator
      - d26b425, ``strip_tracks`` south 460
-     - detailed route at 24,687 violations after iteration 1, stopped
+     - detailed route at 22,661 violations after iteration 2, stopped
      - -0.074
      - -0.08
      - -0.165
      - 0
-     - 24,687
+     - 22,661
      - 
