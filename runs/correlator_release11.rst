@@ -318,7 +318,7 @@ after the repair rounds (3,132 s for the stage). Its detailed route began with
 35,105 violations after iteration 0 (17,398 met1 shorts), against 43,061
 (23,173) at 8edf5bf, 24,687 after iteration 1 against 31,655, and 22,661
 after iteration 2 against 30,902; it was stopped with the session. Channel 2-3's 65 nets in the guides stand
-above the plan's 64, and the die grows by 2.1%, so this trial is a lead for
+above the plan's 64, and the die grows by 2.1%, so this trial is a candidate for
 the next build of the top, not a change of the flow.
 
 Continued detailed route

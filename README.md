@@ -102,7 +102,7 @@ draw is caught in full (30 of 30 and 20 of 20).
 | top build (8edf5bf) | placement, trees and global route passed (functional setup +0.069, +0.078 and -0.121 ns at ss after each stage's repair, the last a core reset path through a clear arc); detailed route at 1,070 violations after 12 iterations (150 minutes), stopped unfinished; run again from the same global-routed database, 86 violations after iteration 22 (17,532 s), stopped unfinished (run record Release 11.0 build, Continued detailed route) |
 | where the route's violations lie | after iteration 1, 11,508 of 16,297 markers in the middle of the south strip (anode window, coincidence, candidate merge) and 4,418 in the band (readout buffer), most of them met1 shorts, where the placement holds 40 to 100% cell area per 20 um square (run record Release 11.0 build, Detailed route hotspots) |
 | four trials against those regions: placement padding of two or one sites, a free site beside every cell, met1 held back by 40% | none kept: global-route overflow of 573 and of 714, functional setup -1.144 ns after repair, and the free sites left the route's first iterations as they were (42,774 and 30,993 violations against 43,061 and 31,655); the flow is 8edf5bf's |
-| trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902; a lead for the next build, not in the flow |
+| trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902; a candidate for the next build, not in the flow |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
 
 Known weaknesses and open items:
