@@ -649,9 +649,9 @@ testbench run or implementation check that covers it.
      - A header held for 600 crossings cannot change its flag, so "until the
        taking of the header" was open to a reading the stream rule forbids.
      - minor (document)
-     - Correlator interface, Packets says that the flag is settled the cycle
-       before the header is first driven, and later overwrites show in the
-       trailer.
+     - Correlator interface, Packets says that the flag is settled when the
+       header enters the stream's output stage, at least two cycles before it
+       is first driven valid, and later overwrites show in the trailer.
      - bench ``readout``
    * - D11. The control reset was said to act at the next crossing boundary
      - Each unit reads the configuration as the crossing passes, so a

@@ -508,9 +508,10 @@ its pin, so the receiver may take the stream's words in every cycle.
 A record read in the same crossing as the write to its address returns the
 newly written record. A record that was overwritten while its packet waited,
 or while the receiver held ``readout_ready`` low, is still sent, and the
-trailer's error flag is set. The header's flag is settled in the cycle before
-the header is first driven valid, so a record overwritten while the receiver
-holds the header shows in the trailer's flag only. A core reset ends the stream at once: a packet
+trailer's error flag is set. The header's flag is settled when the header
+enters the stream's output stage, at least two cycles before it is first driven
+valid and earlier while ``readout_ready`` holds the stream, so a record
+overwritten after that shows in the trailer's flag only. A core reset ends the stream at once: a packet
 that was cut short has no trailer, and the next packet starts with its header.
 
 Legal settings

@@ -274,7 +274,8 @@ rests on it is an estimate.
 To decide whether a record is in the written window, the band keeps the last
 crossing written and the number of records written since the core reset,
 saturating at 512. The header's error flag is the result of that test in the
-cycle in which the header is loaded into the stream's output register, and the
+cycle in which the header is loaded into the read sequencer's output register,
+which feeds the stream slice at the pins, and the
 trailer's flag collects the test made at each record's read. The test works on
 12-bit distances, which wrap after 4,096 crossings, so each queue entry also
 counts the epochs that begin while it waits, where an epoch starts with the
