@@ -374,3 +374,23 @@ rip-up. Iteration 22 ran on one thread (738 s of CPU time in 738 s). The run
 was still in detailed route, at 86 violations after iteration 22, when the
 session had to land; the ECO rounds, the final stage, the top's
 sign-off, the own checks and the hand-off of release 11.0 have not run.
+
+Build from the taller south strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow now sizes the south strip for 460 horizontal tracks, as in the trial
+above, since of the five trials it alone met both global route without overflow
+and timing within 0.1 ns, and it cut the detailed route's violations by a fifth
+to two fifths at each of its iterations 0 to 4 (the trial's route ran on to
+10,397 and 5,477 violations after iterations 3 and 4, against 15,046 and 8,757,
+before it was stopped). The strip's expected utilization falls to 24.6%,
+which gives global placement more room to spread the dense places that the
+route's markers showed, and the global router more tracks over them. The floorplan stage gives the strips 193.12, 116.74 and
+40.64 um and a die of 2,952.74 x 1,311.04 um (aspect ratio 2.25:1), against
+168.64 um for the south strip and 2,952.74 x 1,283.84 um before. The placement
+places 52 spare groups over 3,023 registers with at least 11.9 um to spare.
+
+The stages up to global route are the trial's: the same settings give the same
+input stamps, so its databases were taken as they stood. The detailed route
+takes fourteen threads, fixed, since it is the longest stage and runs alone;
+the other stages keep eight.

@@ -5,7 +5,9 @@ source flow/common/backend.tcl
 source flow/correlator/backend.tcl
 source flow/common/slack.tcl
 source flow/common/checks.tcl
-set_thread_count $thread_count
+# The detailed route is the longest stage and runs alone, so it takes fourteen threads, fixed, so that
+# it repeats exactly; the stages around it keep eight.
+set_thread_count 14
 set start [clock seconds]
 
 source flow/correlator/libraries.tcl

@@ -56,7 +56,7 @@ set north_strip_min 40
 # met3 tracks across the south strip and 280 across the band where their logic is densest: with less,
 # the global router ran its wires straight over the partitions and SRAMs. The top's layer adjustments
 # leave about 2.4 usable tracks per um of height.
-set strip_tracks {south 400 band 280 north 0}
+set strip_tracks {south 460 band 280 north 0}
 set tracks_per_um 2.4
 set gcell 6.9
 set sram_top_offset 0.8
