@@ -394,3 +394,64 @@ The stages up to global route are the trial's: the same settings give the same
 input stamps, so its databases were taken as they stood. The detailed route
 takes fourteen threads, fixed, since it is the longest stage and runs alone;
 the other stages keep eight.
+
+Its detailed route ran at fourteen threads from the trial's global-routed
+database and repeated the trial's counts to iteration 4. It then went on as
+follows (elapsed time of each iteration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations after them
+     - time (s)
+   * - 0 to 4
+     - 35,105, 24,687, 22,661, 10,397, 5,477
+     - 2,175
+   * - 5 to 9
+     - 4,133, 3,053, 2,474, 2,185, 1,872
+     - 2,334
+   * - 10 to 16
+     - 819, 650, 422, 380, 339, 318, 268
+     - 2,536
+   * - 17 to 21
+     - 693, 145, 137, 107, 99
+     - 1,895
+   * - 22 to 28
+     - 53, 52, 52, 56, 44, 44, 12
+     - 651
+   * - 29 to 52
+     - 12 to iteration 31, then 11
+     - 4,176
+   * - 53
+     - still 11 at 70% of the iteration after 35 minutes on one thread
+     - 
+
+Iterations 0 to 28 took 9,599 s. The violations left from iteration 32 on
+were 11 met1 shorts, which some twenty further iterations did not mend.
+Iterations 43 and 46 took 1,361 and 1,228 s, nearly all on one thread, and
+iteration 53 was at 70% after 35 minutes. The run
+was stopped in iteration 53 when the session had to land, so no routed
+database of this build exists.
+
+Mending the last violations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the router's last iterations neither mend a few shorts nor end in a
+bounded time, the route stage now ends the router's iterations at 29 and mends
+what is left on the routed database in sessions of its own
+(``flow/correlator/route_fix.tcl``, four at most). Each session moves the
+movable cells under each violation to the nearest place with two free sites
+on either side, with every other cell locked, follows their nets with an
+incremental global route, takes out the wires of the violations' nets, of the
+moved cells' nets and of every net with a pin within 10 um across and two
+rows up or down, and routes them again. A route that fails keeps its database
+with its input stamp, so that a change to the mending alone does not route the
+top again.
+
+What has run of it: its report reader was given a report line that it does
+not know and a violation without a box, and stopped on each; on the
+global-routed database of this build, with 11 met1 shorts taken from an
+earlier report, it moved the two cells under them (0.9 um at most) and began
+the detailed route, and was stopped there. It has not yet mended a routed
+database, and the route stage with the iteration limit has not run.

@@ -18,8 +18,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
 
 # detailed route
+# Its iterations end at 29. On the top with the south strip sized for 460 tracks, iterations 0 to 28
+# took 9,599 s and left 12 violations, all met1 shorts; from iteration 32 on 11 stayed through some
+# twenty more iterations, of which 43, 46 and 53 each ran over 20 minutes on one thread. The
+# violations left are mended on the routed database by route_fix.tcl (rules.mk).
 set drc_report $build_dir/reports/8_route.drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 29
 
 # Diodes for the nets that the global-route repair left over the ratio, a round at a time on the
 # routed wires. Only the diodes move in legal placement, since a moved cell would land under wires

@@ -76,10 +76,30 @@ $(CR)/7_grt.inputs: $(CR)/6_cts.odb FORCE
 $(CR)/7_grt.odb: $(CR)/7_grt.inputs
 	$(OPENROAD) flow/correlator/grt.tcl 2>&1 | tee $(CR)/7_grt.log
 
+# The detailed route (route.tcl), then, if it left routing violations, their mending on its database
+# (route_fix.tcl) in sessions of their own, four at most. A route that failed keeps its database as
+# 8_route_failed.odb with its input stamp beside it, so that a change to the mending alone starts
+# from that database and not from a new route of some hours.
 $(CR)/8_route.inputs: $(CR)/7_grt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/correlator/route.tcl $(CR_BACKEND)
-$(CR)/8_route.odb: $(CR)/8_route.inputs
-	$(OPENROAD) flow/correlator/route.tcl 2>&1 | tee $(CR)/8_route.log
+$(CR)/8_route_fix.inputs: $(CR)/8_route.inputs FORCE
+	@scripts/stamp.sh $@ $< flow/correlator/route_fix.tcl
+$(CR)/8_route.odb: $(CR)/8_route.inputs $(CR)/8_route_fix.inputs
+	rm -f $(CR)/8_route_fix.odb $(CR)/reports/8_route_fix.drc.rpt $(CR)/8_route_fix.log
+	if [ -f $(CR)/8_route_failed.odb ] && cmp -s $(CR)/8_route.inputs $(CR)/8_route_failed.inputs; then \
+	  echo "$(CR)/8_route_failed.odb is the detailed route of these inputs; its violations are mended"; \
+	else \
+	  rm -f $(CR)/8_route_failed.odb $(CR)/8_route_failed.inputs; \
+	  $(OPENROAD) flow/correlator/route.tcl 2>&1 | tee $(CR)/8_route.log && exit 0; \
+	  [ -f $(CR)/8_route_failed.odb ] || exit 1; \
+	  cp $(CR)/8_route.inputs $(CR)/8_route_failed.inputs; \
+	fi; \
+	for session in 1 2 3 4; do \
+	  status=0; \
+	  $(OPENROAD) flow/correlator/route_fix.tcl 2>&1 | tee -a $(CR)/8_route_fix.log || status=$$?; \
+	  [ $$status -eq 3 ] || exit $$status; \
+	done; \
+	echo "8_route: routing violations left after four sessions of mending" >&2; exit 1
 
 # ECO rounds on the extracted wires of the routed top (flow/correlator/eco.tcl): diodes, slew and hold
 # repair, each closed by an incremental detailed route. A round with nothing left writes its input
