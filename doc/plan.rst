@@ -526,6 +526,13 @@ readout split per SRAM, a merge in two stages near the channels or met4
 corridors through the partition. Even then 2:1 and 44% cannot both hold with
 this macro row. Both stay open items.
 
+Release 11.0's anode window line added about 2,700 cells to the middle of the
+south strip. At 400 tracks the detailed route gathered most of its violations
+there, as met1 shorts where the placement filled 40 to 100% of each 20 um
+square, and it did not finish within a session. The south strip is therefore
+sized for 460 tracks, 193.12 um, and the die is 2,952.74 x 1,311.04 um, 2.1%
+larger (run record Release 11.0 build).
+
 The partition channels carry all of the top's north-south traffic. A 40 um
 channel holds 86 met2 tracks at 0.46 um and 43 met4 tracks at 0.92 um, 129
 vertical tracks in all, and we plan half of them, 64 a channel, for signals.
@@ -1076,9 +1083,9 @@ between the flow's timing and sign-off's. Setup stays at zero or above in both.
 Spare cells
 ~~~~~~~~~~~
 
-A metal-only change needs cells that are already placed. The top gets 46
-spare groups (23 in the south strip, 21 in the band and 2 in the north strip),
-644 cells with their ties, about 4% of the top's own cells. Each group holds two scan flops with
+A metal-only change needs cells that are already placed. The top gets 52
+spare groups (26 in the south strip, 23 in the band and 3 in the north strip),
+728 cells with their ties, about 4% of the top's own cells. Each group holds two scan flops with
 reset (``sdfrtp_1``), two ``nand2_1``, two ``nor2_1``, two ``inv_1``, a
 ``mux2_1``, an ``and2_1``, an ``a21oi_1``, an ``o21ai_1`` and an ``xor2_1``,
 13 cells, with a ``conb_1`` whose low output ties every input. The flops'
@@ -1090,15 +1097,15 @@ A splice costs about twice the distance to the spare in wire, out and back,
 and 0.5 mm of met2 and met3 adds about 0.6 ns at ss. Every register of the
 top's own logic must therefore have a group within 150 um (Manhattan distance
 from the register's centre to the group's centre), which bounds the added
-wire at about 0.3 mm. In the south strip, 168.6 um high, a group at mid-height
-covers registers up to 84 um above or below it and so 66 um to either side,
-which puts the groups about 130 um apart along the strip. In the band (113.6
-um) the reach along it is 93 um, so the groups stand at most 186 um apart, and
+wire at about 0.3 mm. In the south strip, 193.1 um high, a group at mid-height
+covers registers up to 97 um above or below it and so 53 um to either side,
+which puts the groups about 107 um apart along the strip. In the band (116.7
+um) the reach along it is 92 um, so the groups stand at most 183 um apart, and
 the control registers in the north strip need only a few. In the merge and coincidence cluster and beside the readout
 registers, where the paths are shortest of slack, the groups cover a radius
 of 100 um instead. The cover aims 10 um inside both radii, since later stages
-still move the registers a little, which is why it needs 46 groups rather
-than about 40. The groups are placed from the registers' places after
+still move the registers a little, which is why it needs more groups than
+the radii alone would give. The groups are placed from the registers' places after
 global placement and scan stitching, are legalized with the rest and are then
 fixed, so that no later stage moves them. The routed check reports the largest
 register-to-group distance and fails above 150 um.

@@ -88,7 +88,9 @@ wait of over 4,096 crossings, a phase error lost in the first cycle of a
 `STATUS` clear, and a `board_enable` change at the end of a core reset missed
 by crossing 0. The flow's repair and flat timing now also time the control
 reset's clear paths into the running core (run record Release 11.0 build).
-These repairs are not in any layout yet, so release 10.0's views still have
+The flow's floorplan now sizes the south strip for 460 horizontal tracks,
+so the next layout will be 2,952.74 x 1,311.04 um, 27.2 um higher than release
+10.0's. These repairs are not in any layout yet, so release 10.0's views still have
 the four faults. The testbench has a check for each that fails on release
 10.0's RTL and passes on the new one, and at 8edf5bf's bench every run
 passes, coverage is 99.71% of lines and 99.61% of branches, and the mutant
@@ -101,9 +103,12 @@ draw is caught in full (30 of 30 and 20 of 20).
 | first top build (8ad2b53) | stopped in placement: with the clear arcs on, global placement did not converge and repair added 17,860 buffers |
 | top build (8edf5bf) | placement, trees and global route passed (functional setup +0.069, +0.078 and -0.121 ns at ss after each stage's repair, the last a core reset path through a clear arc); detailed route at 1,070 violations after 12 iterations (150 minutes), stopped unfinished; run again from the same global-routed database, 86 violations after iteration 22 (17,532 s), stopped unfinished (run record Release 11.0 build, Continued detailed route) |
 | where the route's violations lie | after iteration 1, 11,508 of 16,297 markers in the middle of the south strip (anode window, coincidence, candidate merge) and 4,418 in the band (readout buffer), most of them met1 shorts, where the placement holds 40 to 100% cell area per 20 um square (run record Release 11.0 build, Detailed route hotspots) |
-| four trials against those regions: placement padding of two or one sites, a free site beside every cell, met1 held back by 40% | none kept: global-route overflow of 573 and of 714, functional setup -1.144 ns after repair, and the free sites left the route's first iterations as they were (42,774 and 30,993 violations against 43,061 and 31,655); the flow is 8edf5bf's |
-| trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902; a candidate for the next build, not in the flow |
+| four trials against those regions: placement padding of two or one sites, a free site beside every cell, met1 held back by 40% | none kept: global-route overflow of 573 and of 714, functional setup -1.144 ns after repair, and the free sites left the route's first iterations as they were (42,774 and 30,993 violations against 43,061 and 31,655) |
+| trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902 |
+| top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
+| route stage with the router's iterations ending at 29 and the last violations mended on the routed database (10c8270, `route_fix.tcl`) | not yet run on a routed top: its report reader stopped on a bad line and on a violation without a box, and on the global-routed top with 11 made-up shorts it moved the two cells under them and started the detailed route (run record Release 11.0 build, Mending the last violations) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
+| CI at 2a30cfd | `.ci/run` from a clean clone with an empty HOME, beside the route: `ci: 9 passed, 0 failed`; its placement has 47 spare groups and 94.3 um at most by the near units, against 100 um |
 
 Known weaknesses and open items:
 
@@ -125,17 +130,16 @@ Known weaknesses and open items:
   the control reset's paths through the control registers into the `clk`
   domain are timed by the flow's repair and by flat timing alone
   (`flat-timing`, its control reset rows).
-* The new RTL's top does not route within a session. The anode window's
-  704-bit line added 2,674 cells to the middle of the south strip, whose
-  height was set for 400 horizontal tracks; the detailed route's violations
-  gather there and in the band, and its last iterations run on fewer than two
-  threads. The top's sign-off, the own checks and the hand-off of release
-  11.0 wait for a routed top (run record Release 11.0 build).
-* The spare cover aims 10 um inside the spare distance limits, which CI's
-  placement on the placed partition views overran: a readout register lies
-  101.0 um from its group against 100 um, listed in `signoff/pending`. The
-  top build's placement at 8edf5bf, on the routed partition's views, has
-  90.6 um.
+* The new RTL's top has not routed clean in a session. The anode window's
+  704-bit line added 2,674 cells to the middle of the south strip; at 400
+  horizontal tracks the detailed route's violations gathered there and in the
+  band. With the strip sized for 460 tracks the route reached 12 violations
+  after iteration 28 (9,599 s at fourteen threads) and then kept 11 met1
+  shorts through iteration 53, its late iterations on one thread. The route
+  stage now ends the router at iteration 29 and mends the rest on the routed
+  database (`route_fix.tcl`), which has not yet run on a routed top. The
+  top's sign-off, the own checks and the hand-off of release 11.0 wait for a
+  routed top (run record Release 11.0 build).
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
@@ -187,7 +191,7 @@ The top's stages after placement are these:
 | `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, and the bound of 0.45 ns on the port registers at ss and ff |
 | `6_cts` | repair after the trees, on the views written for the pin's edge, with every `clk` port timed against the harder of the top's and the flat mean arrival |
 | `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic) |
-| `8_route` | detailed route, about 115 minutes on eight threads (6,855 s in release 10.0) |
+| `8_route` | detailed route on fourteen threads, its iterations ending at 29 (9,599 s to iteration 28 on the current floorplan), and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the cells under each violation move to a place with two free sites on either side, and the nets around it are routed again |
 | `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO). Each round's detailed route runs in a session of its own, again after a pin without an access point (Correlator plan, ECO rounds) |
 | `9_final` | fill and GDS |
 
