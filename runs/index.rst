@@ -736,3 +736,16 @@ Releases and the closure runs between them are described in
      - 0
      - 22,661
      - 
+   * - release 11.0 top build, south strip sized for 460 tracks
+       (:doc:`correlator_release11`)
+     - correlator
+     - 2a30cfd, the trial's stages to global route, route at fourteen threads
+     - detailed route at 11 violations (met1 shorts) from iteration 32 to 53,
+       stopped unfinished; 12 after iteration 28 (9,599 s); slack of the
+       global route after repair
+     - -0.074
+     - -0.08
+     - -0.165
+     - 0
+     - 11
+     - 
