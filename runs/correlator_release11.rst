@@ -452,6 +452,7 @@ top again.
 What has run of it: its report reader was given a report line that it does
 not know and a violation without a box, and stopped on each; on the
 global-routed database of this build, with 11 met1 shorts taken from an
-earlier report, it moved the two cells under them (0.9 um at most) and began
-the detailed route, and was stopped there. It has not yet mended a routed
+earlier report, it moved the two cells under them by 0.92 and 0.46 um, the
+placement check found nothing, and it began the detailed route and was stopped
+there. It has not yet mended a routed
 database, and the route stage with the iteration limit has not run.

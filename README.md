@@ -106,7 +106,7 @@ draw is caught in full (30 of 30 and 20 of 20).
 | four trials against those regions: placement padding of two or one sites, a free site beside every cell, met1 held back by 40% | none kept: global-route overflow of 573 and of 714, functional setup -1.144 ns after repair, and the free sites left the route's first iterations as they were (42,774 and 30,993 violations against 43,061 and 31,655) |
 | trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902 |
 | top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
-| route stage with the router's iterations ending at 29 and the last violations mended on the routed database (10c8270, `route_fix.tcl`) | not yet run on a routed top: its report reader stopped on a bad line and on a violation without a box, and on the global-routed top with 11 made-up shorts it moved the two cells under them and started the detailed route (run record Release 11.0 build, Mending the last violations) |
+| route stage with the router's iterations ending at 29 and the last violations mended on the routed database (10c8270, `route_fix.tcl`) | not yet run on a routed top: its report reader stopped on a bad line and on a violation without a box, and on the global-routed top with 11 made-up shorts it moved the two cells under them by 0.92 and 0.46 um, with the placement check clean, and started the detailed route (run record Release 11.0 build, Mending the last violations) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
 | CI at 2a30cfd | `.ci/run` from a clean clone with an empty HOME, beside the route: `ci: 9 passed, 0 failed`; its placement has 47 spare groups and 94.3 um at most by the near units, against 100 um |
 
