@@ -1123,6 +1123,23 @@ least slack (the candidate merge, the coincidence assignment and
 ``readout_ready``) even 150 um of added wire costs more than their margin, so a
 change there needs its timing worked out before it is promised.
 
+Last routing violations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's last iterations can hold a few violations for hours: on release
+11.0's top, 11 met1 shorts stayed from iteration 32 to iteration 53, and some
+of those iterations ran over 20 minutes on one thread (run record Release 11.0
+build). The route stage therefore ends the router's iterations at 29 and
+mends what is left on the routed database in sessions of its own, four at
+most. Each session moves the movable cells under each violation to the nearest
+place with two free sites on either side while every other cell stays, follows
+their nets with an incremental global route, takes out the wires of the nets
+around each violation and routes them again. Moving the cells changes where
+their pins meet the tracks and their neighbours, which the router itself
+cannot change; the cause of release 11.0's shorts is not known yet, so whether
+this mends them is seen only when it runs. The ECO rounds that follow repair
+any timing that the moves cost.
+
 ECO rounds
 ~~~~~~~~~~
 
