@@ -456,3 +456,10 @@ earlier report, it moved the two cells under them by 0.92 and 0.46 um, the
 placement check found nothing, and it began the detailed route and was stopped
 there. It has not yet mended a routed
 database, and the route stage with the iteration limit has not run.
+
+CI at 2a30cfd (beside the route) and at 10c8270 (beside the route's last
+iterations on one thread), ``.ci/run`` from a clean clone with an empty HOME,
+gave ``ci: 9 passed, 0 failed`` both times, the second in about 1,460 s. Its
+placement on the placed partition's views has 47 spare groups, and the
+furthest register of the near units lies 94.3 um from its group, against
+100 um; at 8edf5bf it was 101.0 um.

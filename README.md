@@ -108,7 +108,7 @@ draw is caught in full (30 of 30 and 20 of 20).
 | top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
 | route stage with the router's iterations ending at 29 and the last violations mended on the routed database (10c8270, `route_fix.tcl`) | not yet run on a routed top: its report reader stopped on a bad line and on a violation without a box, and on the global-routed top with 11 made-up shorts it moved the two cells under them by 0.92 and 0.46 um, with the placement check clean, and started the detailed route (run record Release 11.0 build, Mending the last violations) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
-| CI at 2a30cfd | `.ci/run` from a clean clone with an empty HOME, beside the route: `ci: 9 passed, 0 failed`; its placement has 47 spare groups and 94.3 um at most by the near units, against 100 um |
+| CI at 2a30cfd and 10c8270 | `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` at both, the second in about 1,460 s; the placement has 47 spare groups and 94.3 um at most by the near units, against 100 um. The later commits change documents only |
 
 Known weaknesses and open items:
 
