@@ -7,7 +7,8 @@ into the running core. The repairs change the top's RTL and flow, so the top is
 built again from RTL. The partition's RTL and flow are release 10.0's, and it
 is built from them unchanged. This record covers the repairs and their testbench
 evidence, the placement that failed with the clear arcs, and the build of the
-top, whose detailed route did not finish in the time available.
+top, whose detailed route has left a few violations in one place that neither
+the router's later iterations nor the mending trials removed.
 
 Repairs
 -------
@@ -438,24 +439,95 @@ Mending the last violations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Since the router's last iterations neither mend a few shorts nor end in a
-bounded time, the route stage now ends the router's iterations at 29 and mends
+bounded time, the route stage ends the router's iterations at 29 and mends
 what is left on the routed database in sessions of its own
-(``flow/correlator/route_fix.tcl``, four at most). Each session moves the
-movable cells under each violation to the nearest place with two free sites
-on either side, with every other cell locked, follows their nets with an
-incremental global route, takes out the wires of the violations' nets, of the
-moved cells' nets and of every net with a pin within 10 um across and two
-rows up or down, and routes them again. A route that fails keeps its database
-with its input stamp, so that a change to the mending alone does not route the
-top again.
+(``flow/correlator/route_fix.tcl``, four at most). A route that fails keeps
+its database with its input stamp, so that a change to the mending alone does
+not route the top again.
 
-What has run of it: its report reader was given a report line that it does
-not know and a violation without a box, and stopped on each; on the
-global-routed database of this build, with 11 met1 shorts taken from an
-earlier report, it moved the two cells under them by 0.92 and 0.46 um, the
-placement check found nothing, and it began the detailed route and was stopped
-there. It has not yet mended a routed
-database, and the route stage with the iteration limit has not run.
+The route stage of f1d9b8b ran from the global-routed database of the build
+above at fourteen threads. It repeated that build's counts to iteration 28
+and stopped after iteration 29 with 12 violations: 11 met1 shorts and one met4
+short. Iterations 0 to 29 took 9,709 s and the stage 10,324 s. The routed wires
+have 111 nets over the antenna ratio, which the ECO rounds would take. The
+eleven met1 shorts lie in x 1,607 to 1,628 um, y 78 to 83 um, in the
+coincidence logic of the south strip, over six cells (the clock buffer
+``clkbuf_3_5_0`` and ``u_coincidence/_0819_``, ``_1421_``, ``_0891_``,
+``_1490_``, ``_0959_``). They involve nine signal nets, two of them bits of
+the anode window's ``window`` bus into the coincidence, and two are
+met1 jogs across a row's supply rail. The met4 short lies between
+``VPWR`` and the tie net of an SRAM pin (``net96``).
+
+The mending stage of f1d9b8b moved the six cells under the violations (one of
+them the clock buffer ``clkbuf_3_5_0``, by up to 15.5 um), followed their nets
+with an incremental global route, took out the wires of 142 nets and routed
+again. The router began at 18,146 violations after its first iteration, close
+to a new route of the whole top, and fell to 3,157 after iteration 6 and 99
+after iteration 19 (9,729 s). It was stopped in iteration 20 when the
+session ended.
+
+The failed route's database was then read in new sessions outside the flow
+(scripts in ``runs/trials/route_mend``, four to fourteen threads), to see what
+the router does with each way of taking wires out. In a new session on a
+routed database the router's first three iterations route only the nets that
+have no wires and keep every other wire; later iterations rip up and route
+again around each violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires taken out, cells moved
+     - violations after each iteration
+   * - none
+     - 12 after iterations 0 and 1 (177 s); with the order of nets shuffled
+       (three seeds), 12 to iteration 3 and 11 after iterations 4 and 5, the
+       same in all three; stopped after 35 minutes
+   * - the 8 signal nets named in the violations, the two ``window`` bits
+       not found by their names without the escapes
+     - 132, 99, 86, 83, 83, 52, 52, 34, 27, 27, 27, 18, 18 (2,310 s)
+   * - the 10 named nets, ``window`` bits too (the mending stage as it now
+       is, session 1)
+     - 163, 167, 272, 246, 171, 168, 168, 168, 162, 162, 59, 59, 31 (1,285 s
+       for the session); session 2, with the 19 nets of those 31: 359, 182,
+       178, 164, 161, 160, stopped
+   * - the named nets and every net with a pin within 10 um whose pins span
+       30 um at most (139 nets)
+     - 310, 224, 222, 169, 166, 165, 165, stopped
+   * - 142 nets with a pin within 10 um across and two rows up or down
+     - 2,493 after iteration 0, stopped
+   * - the same with the six cells moved as the stage of f1d9b8b did, no
+       incremental global route
+     - 2,672 after iteration 0, stopped
+   * - five of the cells moved to free places with two sites either side
+       (by 3.2 to 13.6 um, x plus y; the clock buffer kept), their nets and the
+       named ones
+       (32 nets)
+     - 700, 709, 658, 639, 551, 478, stopped
+   * - the same and the nets with a pin within 6 um that span 25 um at most
+       (129 nets)
+     - 768, 720, 702, 589, 557, 555, stopped
+   * - the six cells mirrored in place, their nets and the named ones (33 nets)
+     - 515, 417, 336, 229, 207, 145, 145, 145, 138, stopped
+
+So every wire that the router takes out and routes again beside the kept
+wires of this place leaves violations that its later iterations mend only in
+part, and a moved cell lands under wires that are not routed again. Capacity
+is not short there. Counted on the failed route's wires, 20 um of the strip
+there is crossed by 23 to 29 vertical met2 wires at y = 80 and 86 um, against
+14 to 35 in the other 20 um steps from x = 1,400 to 1,820 um, and 27 and 29
+horizontal met1 wires cross y = 70 to 90 um there, against 14 to 30
+elsewhere. What sets the place apart is its cells: the six small cells
+under the shorts sit among two ``clkbuf_16`` of the anode window's clock, an
+``inv_16`` and an ``inv_8`` of the tree's load cells, hold delay cells and
+repair buffers, most of them abutting, so the shorts are taken to come from
+reaching those pins, not from a lack of tracks.
+
+The mending stage now takes out only the wires of the signal nets named in
+the violations, moves no cell, runs no global route and ends the router's
+iterations at 12 in a session (a ``window`` name is looked up with and without
+its escapes). This is the third row above; it does not mend this route
+either, so the release's layout needs a placement that leaves the router room
+at such places.
 
 CI at 2a30cfd (beside the route) and at 10c8270 (beside the route's last
 iterations on one thread), ``.ci/run`` from a clean clone with an empty HOME,

@@ -749,3 +749,27 @@ Releases and the closure runs between them are described in
      - 0
      - 11
      - 
+   * - release 11.0 route stage with the iteration limit and the mending
+       stage (:doc:`correlator_release11`)
+     - correlator
+     - f1d9b8b, from 2a30cfd's global-routed database
+     - route failed with 12 violations after iteration 29 (10,324 s); the
+       mending stage restarted the router at 18,146 and was at 99 after 19
+       iterations, stopped with the session
+     - 
+     - 
+     - 
+     - 0
+     - 12
+     - 
+   * - mending trials on the failed route (:doc:`correlator_release11`)
+     - correlator
+     - f1d9b8b's route database, scripts in ``runs/trials/route_mend``
+     - nine trials, none mended the place; the named nets alone left 18 after
+       12 iterations, the mending stage's way 31 after a session
+     - 
+     - 
+     - 
+     - 
+     - 18
+     - 

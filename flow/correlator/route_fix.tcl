@@ -1,17 +1,26 @@
 # Top-level detailed route, last violations: mends the routing violations that route.tcl left on the
-# routed database, in sessions of its own (rules.mk). Each session reads the routed database, moves
-# the cells under each violation, takes out the wires of the nets named in a violation, of the moved
-# cells and of every cell near one, and routes them again while every other wire stays. With no violation left it
-# writes 8_route.odb with its extracted wires, as route.tcl does; with some left it writes the
-# database for the next session and ends with exit code 3. A new session is used because the router
-# keeps its state after a run (eco.tcl gives the case).
+# routed database, in sessions of their own (rules.mk). Each session reads the routed database, takes
+# out the wires of the signal nets named in a violation, and routes them again while every other wire
+# stays. With no violation left it writes 8_route.odb with its extracted wires, as route.tcl does; with
+# some left it writes the database for the next session and ends with exit code 3. A new session is
+# used because the router keeps its state after a run (eco.tcl gives the case).
+#
+# In a new session on a routed database the router's first three iterations route only the nets without
+# wires and keep every other wire as it stands; later iterations rip up and route again around each
+# violation. So the fewer nets are taken out, the less there is to mend. On the routed top of release
+# 11.0, with its 12 violations (run record Release 11.0 build, Mending the last violations): a session
+# that took nothing out kept the 12; taking out the 8 signal nets named in them gave 132 after the first
+# iteration; taking out the 142 nets with a pin within 10 um gave 2,493, and 2,672 with the 6 cells
+# under the violations moved as well; and with the moves followed by an incremental global route,
+# 18,146, close to a new route of the whole top.
 source flow/common/settings.tcl
 source flow/correlator/settings.tcl
 source flow/common/backend.tcl
 source flow/correlator/backend.tcl
 source flow/common/slack.tcl
 source flow/common/checks.tcl
-set_thread_count $thread_count
+# fourteen threads, fixed, as route.tcl, so that a session repeats exactly
+set_thread_count 14
 set start [clock seconds]
 
 source flow/correlator/libraries.tcl
@@ -28,7 +37,6 @@ if {[file exists $fix_db]} {
 set ::clock_tree_built 1
 read_timing $sdc_flow
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
 set block [ord::get_db_block]
 
 # the violations of the last route: a box and the nets named in each
@@ -63,87 +71,27 @@ set violations [route_violations $last_report]
 puts "route_fix: [llength $violations] violations in $last_report"
 if {[llength $violations] == 0} { error "route_fix: no violation to mend in $last_report" }
 
-# The router went on for some 30 iterations without mending the last violations, so ripping up and
-# routing again alone is not enough: the cells under each violation move. Each movable cell that a
-# violation's box touches gets two sites of padding on either side, and legal placement moves it to
-# the nearest place where that fits, with every other placed cell locked. The global routes of the
-# nets of a moved cell follow it (incremental global route, as in the ECO rounds).
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set moving {}
+# The signal nets named in the violations lose their wires. A name is written in the report as the
+# database spells it; a supply net is not touched.
+set taken {}
 foreach violation $violations {
     lassign $violation box nets
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-        set cell [$inst getBBox]
-        if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} continue
-        if {$inst ni $moving} { lappend moving $inst }
-    }
-}
-puts "route_fix: [llength $moving] cells under the violations move: [lmap inst $moving {$inst getName}]"
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-if {[llength $moving]} {
-    set cells [lmap inst $moving {sta::find_instance [$inst getName]}]
-    if {"NULL" in $cells || "" in $cells} { error "route_fix: a cell under a violation is not found in timing" }
-    set_placement_padding -instances $cells -left 2 -right 2
-    detailed_placement
-    set_placement_padding -instances $cells -left 0 -right 0
-}
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# The nets to route again: those named in a violation, those of a moved cell, and every net with a
-# pin on a cell within 10 um across and two rows up or down of a violation, so that the router finds
-# the place free of the wires that it kept running into.
-set reach [expr {10 * $dbu}]
-set rows [expr {round(5.44 * $dbu)}]
-set ripped [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-    if {[$inst getLocation] eq [dict get $before [$inst getName]]} continue
-    incr moved
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set ripped [$net getName] 1 }
-    }
-}
-foreach violation $violations {
-    lassign $violation box nets
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    foreach name $nets { dict set ripped $name 1 }
-    foreach inst [$block getInsts] {
-        set near [$inst getBBox]
-        if {[$near xMax] < $x0 - $reach || [$near xMin] > $x1 + $reach ||
-            [$near yMax] < $y0 - $rows || [$near yMin] > $y1 + $rows} continue
-        if {[[$inst getMaster] isBlock]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set ripped [$net getName] 1
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { error "route_fix: net $name of $last_report is not in the database" }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL" && [$net getName] ni $taken} {
+            odb::dbWire_destroy [$net getWire]
+            lappend taken [$net getName]
         }
     }
 }
-set taken 0
-foreach name [dict keys $ripped] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-    }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/8_route_fix.congestion.rpt
-puts "route_fix: $moved cells moved, the wires of $taken nets taken out"
+puts "route_fix: the wires of [llength $taken] nets taken out: $taken"
+if {[llength $taken] == 0} { error "route_fix: no signal net with wires in the violations of $last_report" }
 
-detailed_route -output_drc $drc_report -verbose 1
+# The router's iterations end at 12 in a session; what is left goes to the next session.
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 12
 global_connect
 
 set file [open $drc_report]

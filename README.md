@@ -106,7 +106,8 @@ draw is caught in full (30 of 30 and 20 of 20).
 | four trials against those regions: placement padding of two or one sites, a free site beside every cell, met1 held back by 40% | none kept: global-route overflow of 573 and of 714, functional setup -1.144 ns after repair, and the free sites left the route's first iterations as they were (42,774 and 30,993 violations against 43,061 and 31,655) |
 | trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902 |
 | top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
-| route stage with the router's iterations ending at 29 and the last violations mended on the routed database (10c8270, `route_fix.tcl`) | not yet run on a routed top: its report reader stopped on a bad line and on a violation without a box, and on the global-routed top with 11 made-up shorts it moved the two cells under them by 0.92 and 0.46 um, with the placement check clean, and started the detailed route (run record Release 11.0 build, Mending the last violations) |
+| route stage with the router's iterations ending at 29 and the last violations mended on the routed database (f1d9b8b) | route from the global-routed database above: 12 violations after iteration 29 (11 met1 shorts in the coincidence logic at x 1,607 to 1,628 um, one met4 short at an SRAM tie), 10,324 s; the mending stage moved six cells, ran an incremental global route and routed 142 nets again, and the router restarted at 18,146 violations and was at 99 after iteration 19 (9,729 s) when the session ended (run record Release 11.0 build, Mending the last violations) |
+| mending trials on that route's database | nine trials, each in a new session (nothing taken out, also with a shuffled net order, and eight ways of taking wires out or moving cells): none mended the place; the best, the nets named in the violations alone, left 18 after 12 iterations, and moved or mirrored cells left hundreds. The place has no shortage of tracks, and its six cells sit packed among clock buffers, the tree's load cells and delay cells. The mending stage now takes out only the named nets and moves nothing (run record Release 11.0 build, Mending the last violations) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
 | CI at 2a30cfd and 10c8270 | `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` at both, the second in about 1,460 s; the placement has 47 spare groups and 94.3 um at most by the near units, against 100 um. The later commits change documents only |
 
@@ -137,9 +138,12 @@ Known weaknesses and open items:
   after iteration 28 (9,599 s at fourteen threads) and then kept 11 met1
   shorts through iteration 53, its late iterations on one thread. The route
   stage now ends the router at iteration 29 and mends the rest on the routed
-  database (`route_fix.tcl`), which has not yet run on a routed top. The
-  top's sign-off, the own checks and the hand-off of release 11.0 wait for a
-  routed top (run record Release 11.0 build).
+  database (`route_fix.tcl`); on the route of f1d9b8b it left the same 12
+  violations in one place of the coincidence logic, and no way of taking wires
+  out or moving cells there mended them in the trials. The top's sign-off,
+  the own checks and the hand-off of release 11.0 wait for a placement that
+  leaves the router room at such places (run record Release 11.0 build,
+  Mending the last violations).
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
@@ -191,7 +195,7 @@ The top's stages after placement are these:
 | `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, and the bound of 0.45 ns on the port registers at ss and ff |
 | `6_cts` | repair after the trees, on the views written for the pin's edge, with every `clk` port timed against the harder of the top's and the flat mean arrival |
 | `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic) |
-| `8_route` | detailed route on fourteen threads, its iterations ending at 29 (9,599 s to iteration 28 on the current floorplan), and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the cells under each violation move to a place with two free sites on either side, and the nets around it are routed again |
+| `8_route` | detailed route on fourteen threads, its iterations ending at 29 (iterations 0 to 29 in 9,709 s at f1d9b8b), and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the wires of the signal nets named in the violations are taken out and routed again, twelve iterations a session; it has not yet mended a route (run record Release 11.0 build, Mending the last violations) |
 | `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO). Each round's detailed route runs in a session of its own, again after a pin without an access point (Correlator plan, ECO rounds) |
 | `9_final` | fill and GDS |
 
