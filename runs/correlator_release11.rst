@@ -529,6 +529,47 @@ its escapes). This is the third row above; it does not mend this route
 either, so the release's layout needs a placement that leaves the router room
 at such places.
 
+A free site beside every cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One such placement was built, from the floorplan on: every legalization from
+the end of placement on keeps a free site on either side of every cell
+(``runs/trials/cell_padding.diff`` on f1d9b8b, with the mending stage of
+bd25168; outside the flow). It was judged at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - with the free sites
+     - the build above
+   * - placement
+     - functional setup -0.004 ns; 52 spare groups, 11.9 um to spare; south
+       strip 22.5%
+     - +0.069 ns; 52 groups
+   * - trees
+     - 154 trim cells; furthest port register +0.321 ns at ss, +0.125 ns at ff
+     - 286 trim cells; +0.264 and +0.101 ns
+   * - repair after the trees
+     - functional setup -0.624 ns (one endpoint), ff hold -0.110 ns
+     - +0.078 and -0.111 ns
+   * - global route and its repair
+     - overflow 1 after steering (channels 61, 46 and 62 nets), 8 after the
+       three repair rounds; functional setup -2.904 ns before repair
+     - overflow 0 after steering, 4 after repair; -1.497 ns before repair
+   * - first antenna round
+     - 2,863 diodes, then the global router stopped on congestion
+       (GRT-0232); 3,761 s, overflow 23
+     - 2,875 diodes, 976 s, overflow 4
+
+The stage was stopped 40 minutes into its second antenna round. Ten of its
+23 overflowing routing cells lie in one column, x = 1,607.7 to 1,614.6 um, in
+the south strip and the band (horizontal capacity 12 to 19, one more in use),
+the x at which the route above keeps its shorts, though the placements
+differ; two lie at x = 1,504 um and eleven along y = 1,269.6 um in the north
+strip, where the build above has its four. With overflow the detailed route
+was not started, and the free sites do not go into the flow.
+
 CI at 2a30cfd (beside the route) and at 10c8270 (beside the route's last
 iterations on one thread), ``.ci/run`` from a clean clone with an empty HOME,
 gave ``ci: 9 passed, 0 failed`` both times, the second in about 1,460 s. Its

@@ -773,3 +773,15 @@ Releases and the closure runs between them are described in
      - 
      - 18
      - 
+   * - trial: a free site beside every cell from the end of placement on
+       (:doc:`correlator_release11`)
+     - correlator
+     - f1d9b8b with ``runs/trials/cell_padding.diff``
+     - stopped at global route: overflow 23 after the first antenna round
+       (GRT-0232); slack of the global route before its repair
+     - -2.904
+     - -8.22
+     - -0.265
+     - 23
+     - 
+     - 

@@ -108,8 +108,9 @@ draw is caught in full (30 of 30 and 20 of 20).
 | top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
 | route stage with the router's iterations ending at 29 and the last violations mended on the routed database (f1d9b8b) | route from the global-routed database above: 12 violations after iteration 29 (11 met1 shorts in the coincidence logic at x 1,607 to 1,628 um, one met4 short at an SRAM tie), 10,324 s; the mending stage moved six cells, ran an incremental global route and routed 142 nets again, and the router restarted at 18,146 violations and was at 99 after iteration 19 (9,729 s) when the session ended (run record Release 11.0 build, Mending the last violations) |
 | mending trials on that route's database | nine trials, each in a new session (nothing taken out, also with a shuffled net order, and eight ways of taking wires out or moving cells): none mended the place; the best, the nets named in the violations alone, left 18 after 12 iterations, and moved or mirrored cells left hundreds. The place has no shortage of tracks, and its six cells sit packed among clock buffers, the tree's load cells and delay cells. The mending stage now takes out only the named nets and moves nothing (run record Release 11.0 build, Mending the last violations) |
+| trial: a free site on either side of every cell from the end of placement on (`runs/trials/cell_padding.diff`) | stopped at global route: overflow 8 after the repair rounds and 23 after the first antenna round, which stopped on congestion; functional setup -0.624 ns after the trees' repair; not kept (run record Release 11.0 build, A free site beside every cell) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
-| CI at 2a30cfd and 10c8270 | `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` at both, the second in about 1,460 s; the placement has 47 spare groups and 94.3 um at most by the near units, against 100 um. The later commits change documents only |
+| CI at 2a30cfd, 10c8270 and bd25168 | `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` at all three, the last in about 1,330 s; the placement has 47 spare groups and 94.3 um at most by the near units, against 100 um. The later commits change documents and trial files only |
 
 Known weaknesses and open items:
 
@@ -142,8 +143,9 @@ Known weaknesses and open items:
   violations in one place of the coincidence logic, and no way of taking wires
   out or moving cells there mended them in the trials. The top's sign-off,
   the own checks and the hand-off of release 11.0 wait for a placement that
-  leaves the router room at such places (run record Release 11.0 build,
-  Mending the last violations).
+  leaves the router room at such places; a free site beside every cell
+  overflowed the global route (run record Release 11.0 build, Mending the
+  last violations and A free site beside every cell).
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
