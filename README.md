@@ -107,7 +107,7 @@ draw is caught in full (30 of 30 and 20 of 20).
 | trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902 |
 | top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
 | route stage with the router's iterations ending at 29 and the last violations mended on the routed database (f1d9b8b) | route from the global-routed database above: 12 violations after iteration 29 (11 met1 shorts in the coincidence logic at x 1,607 to 1,628 um, one met4 short at an SRAM tie), 10,324 s; the mending stage moved six cells, ran an incremental global route and routed 142 nets again, and the router restarted at 18,146 violations and was at 99 after iteration 19 (9,729 s) when the session ended (run record Release 11.0 build, Mending the last violations) |
-| mending trials on that route's database | nine trials, each in a new session (nothing taken out, also with a shuffled net order, and eight ways of taking wires out or moving cells): none mended the place; the best, the nets named in the violations alone, left 18 after 12 iterations, and moved or mirrored cells left hundreds. The place has no shortage of tracks, and its six cells sit packed among clock buffers, the tree's load cells and delay cells. The mending stage now takes out only the named nets and moves nothing (run record Release 11.0 build, Mending the last violations) |
+| mending trials on that route's database | nine trials, each in a new session (nothing taken out, also with a shuffled net order, and eight ways of taking wires out or moving cells): none mended the place: with nothing taken out 11 stayed, the fewest after taking wires out were 18 after 12 iterations (eight of the nets named in the violations), and moved or mirrored cells left hundreds. The place has no shortage of tracks, and its six cells sit packed among clock buffers, the tree's load cells and delay cells. The mending stage now takes out only the named nets and moves nothing (run record Release 11.0 build, Mending the last violations) |
 | trial: a free site on either side of every cell from the end of placement on (`runs/trials/cell_padding.diff`) | stopped at global route: overflow 8 after the repair rounds and 23 after the first antenna round, which stopped on congestion; functional setup -0.624 ns after the trees' repair; not kept (run record Release 11.0 build, A free site beside every cell) |
 | ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
 | CI at 2a30cfd, 10c8270 and bd25168 | `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` at all three, the last in about 1,330 s; the placement has 47 spare groups and 94.3 um at most by the near units, against 100 um. The later commits change documents and trial files only |
