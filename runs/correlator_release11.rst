@@ -481,7 +481,9 @@ again around each violation.
    * - none
      - 12 after iterations 0 and 1 (177 s); with the order of nets shuffled
        (three seeds), 12 to iteration 3 and 11 after iterations 4 and 5, the
-       same in all three; stopped after 35 minutes
+       same in all three, stopped after 35 minutes; with five access points
+       a pin (``-min_access_points 5``), 12 to iteration 3 and 11 after
+       iterations 4 to 10 (``router_options.tcl``)
    * - the 8 signal nets named in the violations, the two ``window`` bits
        not found by their names without the escapes
      - 132, 99, 86, 83, 83, 52, 52, 34, 27, 27, 27, 18, 18 (2,310 s)
