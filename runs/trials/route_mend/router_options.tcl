@@ -1,6 +1,6 @@
 # Mending trial outside the flow (run record Release 11.0 build, Mending the last violations).
 # Run from the repository root with build/ holding the route stage's database; settings by environment.
-# trial outside the flow: a fresh session on the failed route, nothing taken out, net order shuffled
+# trial outside the flow: a fresh session on the failed route, nothing taken out, router options from DRT_ARGS
 source flow/common/settings.tcl
 source flow/correlator/settings.tcl
 source flow/common/backend.tcl
