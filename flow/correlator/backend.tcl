@@ -3,6 +3,32 @@
 # Eight threads, fixed, so that a run repeats exactly.
 set thread_count 8
 
+# Free sites beside the clock tree's cells in every legalization from the trees on: each cell that
+# drives a clock net, and the tree builder's dummy loads. The route of f1d9b8b kept eleven met1
+# shorts over small cells that abutted two clkbuf_16, an inv_16 and an inv_8 of the tree, with
+# tracks to spare around them (run record Release 11.0 build, Mending the last violations).
+set clock_cell_padding 2
+proc pad_clock_cells {} {
+    global clock_cell_padding
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set clock_cell [string match clkload* [$inst getName]]
+        foreach term [$inst getITerms] {
+            if {$clock_cell} break
+            set net [$term getNet]
+            if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_cell 1 }
+        }
+        if {$clock_cell} { lappend names [string map {\\ {}} [$inst getName]] }
+    }
+    set cells [get_cells $names]
+    if {[llength $cells] != [llength $names]} {
+        error "clock cell padding: [llength $cells] of [llength $names] clock cells found by name"
+    }
+    set_placement_padding -instances $cells -left $clock_cell_padding -right $clock_cell_padding
+    puts "clock cell padding: [llength $names] cells, $clock_cell_padding sites either side"
+}
+
 # clock tree and repair
 # Repeaters every 100 um along the tree's long branches. Without them, branches of up to 0.56 pF
 # with 0.84 ns of slew at ss spread the port registers' clock up to 0.85 ns from the mean after

@@ -13,6 +13,7 @@ read_db $build_dir/5_tree.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
+pad_clock_cells
 
 # The port budgets count from the registers' mean clock arrival on the built trees.
 set ::clock_tree_built 1

@@ -36,6 +36,7 @@ read_timing $sdc_flow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
+pad_clock_cells
 if {$phase eq "repair"} {
     foreach corner {ss ff} { read_spef -corner $corner $build_dir/${eco_in}_$corner.spef }
     set_port_reference

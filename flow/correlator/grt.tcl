@@ -17,6 +17,7 @@ read_timing $sdc_flow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
+pad_clock_cells
 
 # The clock nets take the default rule. Under congestion the router drops their wider rule one net at
 # a time, with a full round of iterations for each, which took over an hour on this die.

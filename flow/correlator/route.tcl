@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_timing $sdc_flow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters [concat $tie_cell $npc_padded_cells] -left $tie_padding -right $tie_padding
+pad_clock_cells
 
 # detailed route
 # Its iterations end at 29. On the top with the south strip sized for 460 tracks, iterations 0 to 28

@@ -109,6 +109,7 @@ foreach net $pin_buffers {
 }
 global_connect
 set_propagated_clock [all_clocks]
+pad_clock_cells
 detailed_placement
 report_clock_skew -digits 3
 
@@ -215,6 +216,7 @@ for {set stage 0} {$stage < 20} {incr stage} {
     set step [expr {$gap - $new_gap}]
     set gap $new_gap
 }
+pad_clock_cells
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $build_dir/reports/5_tree.latency.rpt
