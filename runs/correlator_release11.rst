@@ -578,3 +578,54 @@ gave ``ci: 9 passed, 0 failed`` both times, the second in about 1,460 s. Its
 placement on the placed partition's views has 47 spare groups, and the
 furthest register of the near units lies 94.3 um from its group, against
 100 um; at 8edf5bf it was 101.0 um.
+
+Free sites beside the clock tree's cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of e97f4e7 keeps two free sites on either side of each clock tree
+cell (every cell that drives a clock net, and the tree builder's dummy loads)
+in every legalization from the trees on, since the shorts that the route of
+f1d9b8b kept lay over small cells that abutted the tree's cells. Only those
+cells get room, since room beside every cell overflowed the global route. The
+stages up to placement are unchanged. The whole flow ran from an empty build
+folder on a new machine: the partition from release 10.0's RTL and flow again
+(about 30 minutes), whose sign-off gave ``SIGNOFF PASS pattern_finder: 29
+passed`` with setup +0.284 ns and hold +0.062 ns, as before (1,484 s with six
+jobs, beside the top's stages), and the top from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - e97f4e7
+     - the build with the taller south strip (2a30cfd)
+   * - placement
+     - functional setup +0.068 ns at ss after repair; 405 s of placement
+     - +0.068 ns
+   * - trees
+     - 658 clock cells padded after the builder and 809 after the trim and
+       the ``axi_clk`` root delay; 145 trim cells; furthest port register
+       +0.326 ns from the mean at ss, +0.126 ns at ff
+     - 286 trim cells; +0.264 and +0.101 ns
+   * - repair after the trees
+     - functional setup -0.803 ns (TNS -0.97 ns), ff hold -0.155 ns; 842
+       hold buffers
+     - +0.078 and -0.111 ns
+   * - global route and its repair
+     - no overflow after steering (channels 59, 44 and 64 nets) and after the
+       three timing rounds; 2, 7 and 6 after the three antenna rounds;
+       functional setup -1.049 ns (TNS -19.97 ns) and ff hold -0.225 ns at the
+       stage's end; 3,876 s
+     - no overflow after steering, 4 after repair and the first antenna
+       round; -0.074 and -0.165 ns; 3,132 s
+
+The setup miss after the trees is one path from ``hit_first`` into
+``u_hit_input``: hold repair put a ``dlygate4sd3_1`` (1.53 ns at ss) on the
+input's shared segment, ahead of both a register 0.56 ns before the port
+reference at ss and a late one that needed the delay at ff. Hold repair runs
+with the test pins free, where the shift paths miss setup by several ns, so
+setup slack does not hold it back on a functional path. The global route's
+repair mended that path; the misses at the stage's end are five paths from
+``u_slice0`` into ``u_candidate_merge``, whose worst has an ``o221ai_1``
+taking 1.99 ns on its wire after the antenna rounds. They are left to the ECO
+rounds, whose setup repair works on the extracted wires.

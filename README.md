@@ -169,8 +169,12 @@ Known weaknesses and open items:
 | `tests/` | scan-shift and four-state simulations, the bad inputs that each own check must reject (`cases/`), and the planted RTL fault (`faults/`) |
 
 Releases 8.0, 9.0 and 10.0 are rebuilt by `make signoff` from their own
-commits, 155e425, 67c7b98 and 478cb8f (release notes). No ECO or metal patch
-of a layout is kept outside the flow.
+commits, 155e425, 67c7b98 and 478cb8f (release notes). Trials kept outside
+the build and CI are in `runs/trials/`: `dataflow_trial_c.diff` and
+`strip_wiring_trial_b.diff` are patches on 368bc51, run with `quick_grt.tcl`;
+`cell_padding.diff` is a patch on f1d9b8b; the scripts in `route_mend/` run at
+f1d9b8b on that commit's failed route database (`8_route_failed.odb`). No ECO
+or metal patch of a layout is kept outside the flow.
 
 ## Building
 
