@@ -25,11 +25,13 @@ set start [clock seconds]
 
 source flow/correlator/libraries.tcl
 # The first session reads route.tcl's database and report, a later one those of the session before it.
+# A session that stopped on a pin without an access point leaves no report: the next one takes nothing
+# more out and routes the nets that have no wires.
 set fix_db $build_dir/8_route_fix.odb
 set drc_report $build_dir/reports/8_route_fix.drc.rpt
 if {[file exists $fix_db]} {
     read_db $fix_db
-    set last_report $drc_report
+    set last_report [expr {[file exists $drc_report] ? $drc_report : ""}]
 } else {
     read_db $build_dir/8_route_failed.odb
     set last_report $build_dir/reports/8_route.drc.rpt
@@ -67,9 +69,14 @@ proc route_violations {report} {
     return $violations
 }
 
-set violations [route_violations $last_report]
-puts "route_fix: [llength $violations] violations in $last_report"
-if {[llength $violations] == 0} { error "route_fix: no violation to mend in $last_report" }
+if {$last_report ne ""} {
+    set violations [route_violations $last_report]
+    puts "route_fix: [llength $violations] violations in $last_report"
+    if {[llength $violations] == 0} { error "route_fix: no violation to mend in $last_report" }
+} else {
+    set violations {}
+    puts "route_fix: the session before stopped on a pin without an access point; nothing more is taken out"
+}
 
 # The signal nets named in the violations lose their wires. A name is written in the report as the
 # database spells it; a supply net is not touched.
@@ -88,10 +95,43 @@ foreach violation $violations {
     }
 }
 puts "route_fix: the wires of [llength $taken] nets taken out: $taken"
-if {[llength $taken] == 0} { error "route_fix: no signal net with wires in the violations of $last_report" }
+if {$last_report ne "" && [llength $taken] == 0} {
+    error "route_fix: no signal net with wires in the violations of $last_report"
+}
 
-# The router's iterations end at 12 in a session; what is left goes to the next session.
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 12
+# The router's iterations end at 12 in a session; what is left goes to the next session. A new session
+# computes the pins' access points with the kept wires in place, and on the route of e97f4e7 the first
+# session stopped with DRT-1231 on u_anode_window/_5733_/RESET_B, a pin of a net that it had not taken
+# out, 460 um from the violations. On a pin without an access point the wires of the nets around it are
+# taken out, as the ECO rounds do (eco.tcl), and a new session routes them.
+file delete $drc_report
+if {[catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 12]} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "$message: no instance for $pin" }
+    set box [$inst getBBox]
+    set reach [ord::microns_to_dbu 10]
+    set rows [ord::microns_to_dbu 5.44]
+    set ripped {}
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $rows || [$near yMin] > [$box yMax] + $rows} continue
+        foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend ripped [$net getName]
+            }
+        }
+    }
+    file delete $drc_report
+    write_db $fix_db
+    puts "route_fix: no access point on $pin; the wires of [llength $ripped] nets around it taken out, to be routed in a new session"
+    exit 3
+}
 global_connect
 
 set file [open $drc_report]
