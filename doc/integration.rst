@@ -23,10 +23,10 @@ Changes after release 10.0
 The RTL after release 10.0 changes what the top does at its pins in four cases
 that Correlator interface allows and that release 10.0 gets wrong. None of them
 is in release 10.0's views, and the ports, the register map and the SDC do not
-change. The next layout will also be taller: the flow now sizes the south strip
-for 460 horizontal tracks, so the block grows from 2,952.74 x 1,283.84 um to
-2,952.74 x 1,311.04 um, with the width unchanged. In the floorplan of the
-current flow the 100 pins on the north edge move 27.2 um north with it, and the
+change. The next layout is also taller: the flow sizes the south strip for 460
+horizontal tracks, so the block grows from 2,952.74 x 1,283.84 um to
+2,952.74 x 1,311.04 um, with the width unchanged, as the routed top of ed301ea
+measures. The 100 pins on the north edge move 27.2 um north with it, and the
 other 665 pins keep their places.
 
 * An anode stub is paired at most once when ``anode_delay`` changes while

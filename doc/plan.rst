@@ -530,8 +530,10 @@ Release 11.0's anode window line added about 2,700 cells to the middle of the
 south strip. At 400 tracks the detailed route gathered most of its violations
 there, as met1 shorts where the placement filled 40 to 100% of each 20 um
 square, and it did not finish within a session. The south strip is therefore
-sized for 460 tracks, 193.12 um, and the die is 2,952.74 x 1,311.04 um, 2.1%
-larger (run record Release 11.0 build).
+sized for 460 tracks, 193.12 um, and the die is 2,952.74 x 1,311.04 um,
+3,871,160 um2, 2.1% larger, as measured on the routed top of ed301ea (run
+record Release 11.0 build). The die-area goal and the 2:1 outline stay open
+items at that size.
 
 The partition channels carry all of the top's north-south traffic. A 40 um
 channel holds 86 met2 tracks at 0.46 um and 43 met4 tracks at 0.92 um, 129

@@ -629,3 +629,91 @@ repair mended that path; the misses at the stage's end are five paths from
 ``u_slice0`` into ``u_candidate_merge``, whose worst has an ``o221ai_1``
 taking 1.99 ns on its wire after the antenna rounds. They are left to the ECO
 rounds, whose setup repair works on the extracted wires.
+
+The detailed route ran at fourteen threads from that global-routed database
+(elapsed time of each iteration; the build with the taller south strip in the
+last column).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - violations after them
+     - time (s)
+     - 2a30cfd's build
+   * - 0 to 4
+     - 35,791, 25,501, 23,633, 9,850, 4,368
+     - 1,371
+     - 35,105 to 5,477 in 2,175 s
+   * - 5 to 9
+     - 2,566, 1,797, 1,297, 1,124, 959
+     - 1,187
+     - 4,133 to 1,872 in 2,334 s
+   * - 10 to 16
+     - 585, 369, 192, 161, 93, 69, 62
+     - 676
+     - 819 to 268 in 2,536 s
+   * - 17 to 21
+     - 60, 34, 26, 13, 13
+     - 203
+     - 693 to 99 in 1,895 s
+   * - 22 to 29
+     - 3 to iteration 26, then 2
+     - 190
+     - 53 to 12 in 651 s (22 to 28), 12 after 29
+
+The stage took 3,718 s, against 10,324 s at f1d9b8b. It left two violations:
+a met1 short at x 1,364.7 um, y 88.8 um in the coincidence logic between
+``u_coincidence/net6322`` and the anode window's ``window[139]``, and a met4
+spacing violation in the band between ``VPWR`` and ``u_sram2/net9048``, the
+net from a hold delay cell to the SRAM's ``din0[25]``. The routed wires have
+119 nets over the antenna ratio, left to the ECO rounds.
+
+The mending stage took out the wires of those three nets. Its first session
+stopped in the router's first iteration with DRT-1231, no access point on
+``u_anode_window/_5733_/RESET_B``, a pin of a net that it had not taken out,
+at x 1,825 um, y 171 um: a new session computes the pins' access points with
+the kept wires in place. The stage now does what the ECO rounds do on that
+error (ed301ea): it takes out the wires of the nets with a pin within 10 um
+across and two rows up or down, here 61 nets, and ends for a new session,
+which takes nothing more out and routes the nets that have no wires. The
+second session went from 587 violations after its first iteration to 0 after
+its ninth (427 s). So the route of the new RTL is clean, in 3,718 s and two
+mending sessions of some 10 minutes, where f1d9b8b's ended on shorts that no
+mending removed. Functional setup on the extracted wires is -1.263 ns
+(TNS -27.56 ns) at ss and ff hold -0.326 ns, for the ECO rounds.
+
+ECO rounds
+~~~~~~~~~~
+
+The first ECO round read those wires: 119 antenna nets, 157 slew pins, one
+capacitance pin, functional setup -1.263 ns and ff hold -0.326 ns. It put in
+diodes, split 16 nets by a repeater halfway along their route and inserted 118
+hold buffers, 568 cells in all, and its repair estimated functional setup at
+-0.115 ns. Its detailed route began at 2,442 violations, stayed at 62 from
+iteration 17 to 31 and reached 0 at iteration 32 (3,088 s for the round). On
+the extracted wires after it, functional setup was -1.674 ns (TNS -35.01 ns)
+and ff hold -0.334 ns, with 14 antenna nets, 74 slew and 2 capacitance pins
+left for the next round.
+
+The worst paths run from ``u_slice0``'s candidate outputs into
+``u_candidate_merge``. On the worst, a net from ``place6638`` at x 1,026 um,
+y 150 um to three loads at x 1,905 to 2,057 um, y 120 to 128 um, takes 2.75 ns
+to the load ``_0880_``, and the round's split repeater on it stands at
+x 1,528.6 um, y 1,302.9 um, at the die's north edge. Counted on the routed
+database of the route stage, six signal nets whose pins all lie in the south
+strip have wires above y 400 um, up to y 800 to 1,311 um: they go up through
+the partition channels and back. Their guides before the global route's
+antenna rounds (``7_grt_before_antennas.odb``) stay below y 200 um; after the
+three rounds, which added three to nine diodes to each and updated the routes
+incrementally with congestion allowed (overflow 2, 7 and 6), they reach y 821
+to 1,311 um. So the antenna rounds' route updates, not the placement, put
+these nets round the partition row, and the ECO rounds' repair, which
+estimates the nets it changes from placement, does not see their length.
+
+Hold repair in the trees' stage also put a ``dlygate4sd3_1`` on the shared
+segment of ``hit_first`` into ``u_hit_input``, ahead of a register 0.56 ns
+before the port reference at ss (setup -0.803 ns after the trees) and of a
+late one that needed it at ff. That repair runs with the test pins free, where
+the shift paths miss setup by several ns, so setup slack does not hold it
+back on a functional path; the global route's repair mended that path.

@@ -785,3 +785,26 @@ Releases and the closure runs between them are described in
      - 23
      - 
      - 
+   * - top build with free sites beside the clock tree's cells, from an
+       empty build folder (:doc:`correlator_release11`)
+     - correlator
+     - e97f4e7 to global route, ed301ea's mending
+     - detailed route 2 violations after iteration 29 (3,718 s), 0 after the
+       second mending session; slack on the extracted wires of the route
+     - -1.263
+     - -27.56
+     - -0.326
+     - 6
+     - 0
+     - 241,418
+   * - its first ECO round (:doc:`correlator_release11`)
+     - correlator
+     - ed301ea
+     - 0 routing violations after 32 iterations (3,088 s); 14 antenna nets,
+       74 slew and 2 capacitance pins left
+     - -1.674
+     - -35.01
+     - -0.334
+     - 
+     - 0
+     - 244,142

@@ -113,8 +113,6 @@ for {set round 1} {$round <= $timing_rounds} {incr round} {
 # Antenna diodes and jumpers on the global routes, one iteration a round. The router's update of the
 # routes after the diodes are placed stops on their local congestion (GRT-0232, a few cells over),
 # which is caught, and the routes are then kept with that congestion by an empty incremental round.
-# A new route from scratch would drop the jumpers, so none follows (run record Top-level repair on
-# global routes).
 write_db $build_dir/7_grt_before_antennas.odb
 for {set round 1} {$round <= $antenna_iterations} {incr round} {
     set step_start [clock seconds]
@@ -128,16 +126,18 @@ for {set round 1} {$round <= $antenna_iterations} {incr round} {
 }
 estimate_parasitics -global_routing
 report_slack 7_grt_after_antennas
+report_functional 7_grt_after_antennas
 
-# The diodes and jumpers change the wires after the last timing round. Repair in place on these
+# Then a new route from scratch, with the diodes in place. The rounds' incremental updates took six
+# nets whose pins all lie in the south strip up through the partition channels to y 821 to 1,311 um
+# and back, and the global route of e97f4e7 ended at -1.049 ns of functional setup on paths from a
+# partition into the candidate merge; a new route of that database kept all but one of the six in the
+# strip and gave +0.037 ns, with an overflow of 6 as before (run record Release 11.0 build, ECO rounds). It drops the rounds' jumpers, so more nets
+# are over the antenna ratio after the detailed route, which the ECO rounds' diodes and buffers take.
+# The diodes and the new route change the wires after the last timing round. Repair in place on these
 # routes stopped with EST-0104 (inconsistent parasitics state), so the stage reports the slack that
 # they leave, and the routed stage's extracted timing is the check.
-set overflow [congestion_overflow $congestion_report]
-if {$overflow > $max_overflow} {
-    puts "FAIL global route leaves an overflow of $overflow after the diodes (see $congestion_report)"
-    write_db $build_dir/7_grt_failed.odb
-    exit 1
-}
+route_again "the antenna rounds"
 
 global_connect
 check_placement -verbose
