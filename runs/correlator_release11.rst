@@ -717,3 +717,15 @@ before the port reference at ss (setup -0.803 ns after the trees) and of a
 late one that needed it at ff. That repair runs with the test pins free, where
 the shift paths miss setup by several ns, so setup slack does not hold it
 back on a functional path; the global route's repair mended that path.
+
+A new global route from scratch of the same global-routed database, with the
+diodes in place (``runs/trials/fresh_grt.tcl``, outside the flow, four
+threads), left one of the six nets above y 400 um, an overflow of 6 as before,
+and functional setup +0.037 ns (TNS 0) with ff hold -0.154 ns, against
+-1.049 ns and -0.225 ns on the stage's own routes. It drops the jumpers of
+the antenna rounds: a check on its guides counted 306 nets over the ratio,
+which the ECO rounds' diodes and buffers would take. The global route stage
+now ends with such a new route after the antenna rounds (3732247). The second
+ECO round of ed301ea (120 cells added, its repair estimating -0.143 ns) was at
+268 violations after iteration 9 of its route when it was stopped for that
+change.
