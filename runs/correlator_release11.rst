@@ -729,3 +729,14 @@ now ends with such a new route after the antenna rounds (3732247). The second
 ECO round of ed301ea (120 cells added, its repair estimating -0.143 ns) was at
 268 violations after iteration 9 of its route when it was stopped for that
 change.
+
+The global route stage of 3732247 ran from the trees' database of e97f4e7
+(3,884 s). Its steps up to the antenna rounds repeated those of e97f4e7, to
+-1.049 ns of functional setup after the three rounds. The new route after
+them had an overflow of 2, no signal net of the south strip with guides above
+y 400 um, functional setup -0.203 ns (TNS -1.05 ns) and ff hold -0.243 ns.
+Its worst setup paths run from the core reset's register through clear arcs
+to ``correlated_stub`` outputs and a read sequencer register. The probe's
++0.037 ns came from a new route in a session of its own at four threads; in
+the stage's session the route differs. The detailed route of this database
+has not run: it was ready at the end of the session.

@@ -808,3 +808,14 @@ Releases and the closure runs between them are described in
      - 
      - 0
      - 244,142
+   * - global route with a new route after the antenna rounds
+       (:doc:`correlator_release11`)
+     - correlator
+     - 3732247, from e97f4e7's trees
+     - global route; no south-strip net above y 400 um
+     - -0.203
+     - -1.05
+     - -0.243
+     - 2
+     - 
+     - 

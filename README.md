@@ -88,29 +88,29 @@ wait of over 4,096 crossings, a phase error lost in the first cycle of a
 `STATUS` clear, and a `board_enable` change at the end of a core reset missed
 by crossing 0. The flow's repair and flat timing now also time the control
 reset's clear paths into the running core (run record Release 11.0 build).
-The flow's floorplan now sizes the south strip for 460 horizontal tracks,
-so the next layout will be 2,952.74 x 1,311.04 um, 27.2 um higher than release
-10.0's. These repairs are not in any layout yet, so release 10.0's views still have
-the four faults. The testbench has a check for each that fails on release
-10.0's RTL and passes on the new one, and at 8edf5bf's bench every run
-passes, coverage is 99.71% of lines and 99.61% of branches, and the mutant
-draw is caught in full (30 of 30 and 20 of 20).
+The new RTL has a routed top (ed301ea's flow) but no finished one, so none of
+these repairs is in a finished layout: the last finished layout is release 10.0's, of
+478cb8f, and its views still have the four faults. The testbench has a check
+for each that fails on release 10.0's RTL and passes on the new one, and at
+8edf5bf's bench every run passes, coverage is 99.71% of lines and 99.61% of
+branches, and the mutant draw is caught in full (30 of 30 and 20 of 20).
+
+The build of the new RTL below ran stage by stage from an empty `build/` with
+the flow of ed301ea (run record Release 11.0 build, Free sites beside the
+clock tree's cells). Earlier builds of the new RTL did not finish their
+detailed route; that record also holds them and the trials against their
+violations.
 
 | step on the new RTL | result |
 |---|---|
 | `size` at both levels with the limits at the specification's estimates | partition 14,903 logic cells (15,749 synthesized) against 25,500; top 10,895 (11,986 synthesized) against 22,500 |
 | partition build and `signoff run signoff/pattern_finder.toml` | rebuilt from release 10.0's RTL and flow: `SIGNOFF PASS pattern_finder: 29 passed`, setup +0.284 ns and hold +0.062 ns as in release 10.0 |
-| first top build (8ad2b53) | stopped in placement: with the clear arcs on, global placement did not converge and repair added 17,860 buffers |
-| top build (8edf5bf) | placement, trees and global route passed (functional setup +0.069, +0.078 and -0.121 ns at ss after each stage's repair, the last a core reset path through a clear arc); detailed route at 1,070 violations after 12 iterations (150 minutes), stopped unfinished; run again from the same global-routed database, 86 violations after iteration 22 (17,532 s), stopped unfinished (run record Release 11.0 build, Continued detailed route) |
-| where the route's violations lie | after iteration 1, 11,508 of 16,297 markers in the middle of the south strip (anode window, coincidence, candidate merge) and 4,418 in the band (readout buffer), most of them met1 shorts, where the placement holds 40 to 100% cell area per 20 um square (run record Release 11.0 build, Detailed route hotspots) |
-| four trials against those regions: placement padding of two or one sites, a free site beside every cell, met1 held back by 40% | none kept: global-route overflow of 573 and of 714, functional setup -1.144 ns after repair, and the free sites left the route's first iterations as they were (42,774 and 30,993 violations against 43,061 and 31,655) |
-| trial of a south strip sized for 460 tracks (193.12 um high, die 2.1% larger) | global route without overflow, functional setup -0.074 ns; detailed route 35,105 violations after iteration 0 against 43,061, 24,687 after iteration 1 against 31,655, and 22,661 after iteration 2 against 30,902 |
-| top build with the south strip sized for 460 tracks (2a30cfd, now the flow) | the trial's stages to global route; detailed route at fourteen threads, 12 violations after iteration 28 (9,599 s), then 11 met1 shorts from iteration 32 to iteration 53, where it was stopped unfinished (run record Release 11.0 build, Build from the taller south strip) |
-| route stage with the router's iterations ending at 29 and the last violations mended on the routed database (f1d9b8b) | route from the global-routed database above: 12 violations after iteration 29 (11 met1 shorts in the coincidence logic at x 1,607 to 1,628 um, one met4 short at an SRAM tie), 10,324 s; the mending stage moved six cells, ran an incremental global route and routed 142 nets again, and the router restarted at 18,146 violations and was at 99 after iteration 19 (9,729 s) when the session ended (run record Release 11.0 build, Mending the last violations) |
-| mending trials on that route's database | nine trials, each in a new session (nothing taken out, also with a shuffled net order, and eight ways of taking wires out or moving cells): none mended the place: with nothing taken out 11 stayed, the fewest after taking wires out were 18 after 12 iterations (eight of the nets named in the violations), and moved or mirrored cells left hundreds. The place has no shortage of tracks, and its six cells sit packed among clock buffers, the tree's load cells and delay cells. The mending stage now takes out only the named nets and moves nothing (run record Release 11.0 build, Mending the last violations) |
-| trial: a free site on either side of every cell from the end of placement on (`runs/trials/cell_padding.diff`) | stopped at global route: overflow 8 after the repair rounds and 23 after the first antenna round, which stopped on congestion; functional setup -0.624 ns after the trees' repair; not kept (run record Release 11.0 build, A free site beside every cell) |
-| ECO rounds, final stage, top sign-off, own checks, hand-off | not run |
-| CI at 2a30cfd, 10c8270 and bd25168 | `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` at all three, the last in about 1,330 s; the placement has 47 spare groups and 94.3 um at most by the near units, against 100 um. The later commits change documents and trial files only |
+| top placement, trees and global route | functional setup +0.068 ns at ss after placement, -0.803 ns after the trees' repair, -1.049 ns (ff hold -0.225 ns) after the global route's repair and antenna rounds; no overflow after steering and the timing rounds, 6 after the antenna rounds |
+| detailed route | 2 violations after iteration 29 (3,718 s); mended to 0 in the second of two mending sessions (427 s); die 2,952.74 x 1,311.04 um = 3,871,160 um2; functional setup -1.263 ns and ff hold -0.326 ns on the extracted wires |
+| ECO rounds | round 1: 0 routing violations after 32 iterations of its route (3,088 s); 14 antenna nets, 74 slew and 2 capacitance pins left; functional setup -1.674 ns and ff hold -0.334 ns. Round 2 was stopped in its route, since the misses come from six nets that the global route's antenna rounds took round the partition row |
+| global route with a new route after the antenna rounds (3732247) | overflow 2 after the new route, and no net of the south strip above y 400 um; functional setup -0.203 ns (TNS -1.05 ns; core reset paths through clear arcs into `correlated_stub` outputs) and ff hold -0.243 ns; 3,884 s. Its detailed route has not run |
+| final stage, top sign-off, own checks, hand-off | not run on the new RTL |
+| CI | at bd25168, `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` in about 1,330 s; the commits since change the stages from the clock trees on, which CI does not run, and documents |
 
 Known weaknesses and open items:
 
@@ -132,20 +132,17 @@ Known weaknesses and open items:
   the control reset's paths through the control registers into the `clk`
   domain are timed by the flow's repair and by flat timing alone
   (`flat-timing`, its control reset rows).
-* The new RTL's top has not routed clean in a session. The anode window's
-  704-bit line added 2,674 cells to the middle of the south strip; at 400
-  horizontal tracks the detailed route's violations gathered there and in the
-  band. With the strip sized for 460 tracks the route reached 12 violations
-  after iteration 28 (9,599 s at fourteen threads) and then kept 11 met1
-  shorts through iteration 53, its late iterations on one thread. The route
-  stage now ends the router at iteration 29 and mends the rest on the routed
-  database (`route_fix.tcl`); on the route of f1d9b8b it left the same 12
-  violations in one place of the coincidence logic, and no way of taking wires
-  out or moving cells there mended them in the trials. The top's sign-off,
-  the own checks and the hand-off of release 11.0 wait for a placement that
-  leaves the router room at such places; a free site beside every cell
-  overflowed the global route (run record Release 11.0 build, Mending the
-  last violations and A free site beside every cell).
+* The flow at the head has not routed the new RTL. Its global route ends at
+  -0.203 ns of functional setup and -0.243 ns of ff hold, for the later
+  stages' repair. The routed top of ed301ea, whose global route lacked the new
+  route after the antenna rounds, missed functional setup by 1.263 ns after
+  its route and 1.674 ns after its first ECO round, on six south-strip nets
+  that those rounds' incremental updates took up through the partition
+  channels and back; the ECO rounds' repair, which estimates the nets it
+  changes from placement, saw -0.115 ns there. Hold repair in the trees' stage
+  and the global route runs with the test pins free, where shift paths miss
+  setup by several ns, so setup slack does not hold it back on a functional
+  path (run record Release 11.0 build).
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
@@ -173,7 +170,8 @@ commits, 155e425, 67c7b98 and 478cb8f (release notes). Trials kept outside
 the build and CI are in `runs/trials/`: `dataflow_trial_c.diff` and
 `strip_wiring_trial_b.diff` are patches on 368bc51, run with `quick_grt.tcl`;
 `cell_padding.diff` is a patch on f1d9b8b; the scripts in `route_mend/` run at
-f1d9b8b on that commit's failed route database (`8_route_failed.odb`). No ECO
+f1d9b8b on that commit's failed route database (`8_route_failed.odb`), and
+`fresh_grt.tcl` at ed301ea on that commit's global-routed database. No ECO
 or metal patch of a layout is kept outside the flow.
 
 ## Building
@@ -198,10 +196,10 @@ The top's stages after placement are these:
 | stage | work |
 |---|---|
 | `4_place` | timing-driven global placement (without the clear and preset arcs, run record Release 11.0 build), scan stitching, and the spare groups, fixed once legalized |
-| `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, and the bound of 0.45 ns on the port registers at ss and ff |
+| `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, the bound of 0.45 ns on the port registers at ss and ff, and two free sites on either side of each clock tree cell in every legalization from here on |
 | `6_cts` | repair after the trees, on the views written for the pin's edge, with every `clk` port timed against the harder of the top's and the flat mean arrival |
-| `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic) |
-| `8_route` | detailed route on fourteen threads, its iterations ending at 29 (iterations 0 to 29 in 9,709 s at f1d9b8b), and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the wires of the signal nets named in the violations are taken out and routed again, twelve iterations a session; it has not yet mended a route (run record Release 11.0 build, Mending the last violations) |
+| `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic), then a new route from scratch with the diodes in place (run record Release 11.0 build, ECO rounds) |
+| `8_route` | detailed route on fourteen threads, its iterations ending at 29, and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the wires of the signal nets named in the violations are taken out and routed again, twelve iterations a session, and a session that stops on a pin without an access point takes out the wires of the nets around that pin for the next one. At ed301ea: 3,718 s, 2 violations, 0 after two mending sessions (run record Release 11.0 build) |
 | `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO). Each round's detailed route runs in a session of its own, again after a pin without an access point (Correlator plan, ECO rounds) |
 | `9_final` | fill and GDS |
 
