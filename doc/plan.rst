@@ -1133,14 +1133,12 @@ The router's last iterations can hold a few violations for hours: on release
 of those iterations ran over 20 minutes on one thread (run record Release 11.0
 build). The route stage therefore ends the router's iterations at 29 and
 mends what is left on the routed database in sessions of its own, four at
-most. Each session moves the movable cells under each violation to the nearest
-place with two free sites on either side while every other cell stays, follows
-their nets with an incremental global route, takes out the wires of the nets
-around each violation and routes them again. Moving the cells changes where
-their pins meet the tracks and their neighbours, which the router itself
-cannot change; the cause of release 11.0's shorts is not known yet, so whether
-this mends them is seen only when it runs. The ECO rounds that follow repair
-any timing that the moves cost.
+most. Each session takes out the wires of the signal nets named in the
+violations and routes them again, twelve iterations a session, while every
+other wire stays; a session that stops on a pin without an access point
+(DRT-1231) takes out the wires of the nets around that pin, and the next
+session routes them. An ECO round whose detailed route ends with violations
+has them mended the same way, from the database that its route session left.
 
 ECO rounds
 ~~~~~~~~~~

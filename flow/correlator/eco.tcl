@@ -249,9 +249,13 @@ proc buffer_antenna_pins {pins cell} {
 # wires that it kept: from the database saved before that route, it stopped the same way with the two
 # new diodes beside the flop taken out, and routed past that point with the wires of the 43 nets around
 # the flop taken out (run record Top-level ECO).
+# Its iterations end at 29, as the route stage's do, and violations left then are mended on the
+# routed database by route_fix.tcl (rules.mk). The first round of ec96cce's build held 2 or 3
+# violations from iteration 22 on, through stubborn-tile iterations of about 2.5 minutes each, on
+# the way to the router's default end at 64 (run record Release 11.0 build).
 proc route_round {drc_report} {
     global block repaired_db
-    if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1]} message]} { return }
+    if {![catch {tee -variable output [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 29]} message]} { return }
     if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]

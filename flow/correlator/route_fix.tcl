@@ -1,9 +1,11 @@
-# Top-level detailed route, last violations: mends the routing violations that route.tcl left on the
-# routed database, in sessions of their own (rules.mk). Each session reads the routed database, takes
-# out the wires of the signal nets named in a violation, and routes them again while every other wire
-# stays. With no violation left it writes 8_route.odb with its extracted wires, as route.tcl does; with
-# some left it writes the database for the next session and ends with exit code 3. A new session is
-# used because the router keeps its state after a run (eco.tcl gives the case).
+# Top-level detailed route, last violations: mends the routing violations that the detailed route of a
+# stage left on its routed database, in sessions of their own (rules.mk). The stage is ROUTE_FIX_STAGE:
+# 8_route (route.tcl, the default) or an ECO round (eco.tcl), whose failed route is STAGE_failed.odb
+# with its report reports/STAGE.drc.rpt. Each session reads the routed database, takes out the wires of
+# the signal nets named in a violation, and routes them again while every other wire stays. With no
+# violation left it writes STAGE.odb with its extracted wires, as the stage does; with some left it
+# writes the database for the next session and ends with exit code 3. A new session is used because
+# the router keeps its state after a run (eco.tcl gives the case).
 #
 # In a new session on a routed database the router's first three iterations route only the nets without
 # wires and keep every other wire as it stands; later iterations rip up and route again around each
@@ -27,14 +29,16 @@ source flow/correlator/libraries.tcl
 # The first session reads route.tcl's database and report, a later one those of the session before it.
 # A session that stopped on a pin without an access point leaves no report: the next one takes nothing
 # more out and routes the nets that have no wires.
-set fix_db $build_dir/8_route_fix.odb
-set drc_report $build_dir/reports/8_route_fix.drc.rpt
+set stage [expr {[info exists ::env(ROUTE_FIX_STAGE)] ? $::env(ROUTE_FIX_STAGE) : "8_route"}]
+if {![regexp {^8_(route|eco[1-4]?)$} $stage]} { error "route_fix: ROUTE_FIX_STAGE $stage is not 8_route or an ECO round" }
+set fix_db $build_dir/${stage}_fix.odb
+set drc_report $build_dir/reports/${stage}_fix.drc.rpt
 if {[file exists $fix_db]} {
     read_db $fix_db
     set last_report [expr {[file exists $drc_report] ? $drc_report : ""}]
 } else {
-    read_db $build_dir/8_route_failed.odb
-    set last_report $build_dir/reports/8_route.drc.rpt
+    read_db $build_dir/${stage}_failed.odb
+    set last_report $build_dir/reports/$stage.drc.rpt
 }
 set ::clock_tree_built 1
 read_timing $sdc_flow
@@ -137,7 +141,7 @@ global_connect
 set file [open $drc_report]
 set left [regexp -all -line {^\s*violation type} [read $file]]
 close $file
-set antenna_nets [check_antennas -report_file $build_dir/reports/8_route.antenna.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/reports/$stage.antenna.rpt]
 # The router reports no violation for a net that it never routed, so every signal net with two pins
 # or more must have wires.
 set unrouted {}
@@ -149,11 +153,11 @@ foreach net [$block getNets] {
 puts "route_fix: $left violations, $antenna_nets antenna nets, [llength $unrouted] unrouted nets,\
     [expr {[clock seconds] - $start}] s"
 
-set problems [concat [placement_problems $build_dir/reports/8_route.check_placement.rpt] [supply_problems]]
+set problems [concat [placement_problems $build_dir/reports/$stage.check_placement.rpt] [supply_problems]]
 if {[llength $unrouted]} { lappend problems "[llength $unrouted] signal nets without wires: [lrange $unrouted 0 9]" }
 if {[llength $problems]} {
     foreach problem [lrange $problems 0 49] { puts "FAIL $problem" }
-    write_db $build_dir/8_route_failed_fix.odb
+    write_db $build_dir/${stage}_failed_fix.odb
     exit 1
 }
 if {$left} {
@@ -161,17 +165,17 @@ if {$left} {
     puts "route_fix: $left violations left, to be mended in a new session"
     exit 3
 }
-write_db $build_dir/8_route.odb
+write_db $build_dir/$stage.odb
 file delete -force $fix_db
 
 # Extraction drops the router's patches, so it comes after the database is written.
 foreach corner {ss ff} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file [dict get $rcx_rules $corner]
-    write_spef $build_dir/8_route_$corner.spef
+    write_spef $build_dir/${stage}_$corner.spef
 }
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/8_route_$corner.spef }
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/${stage}_$corner.spef }
 set_port_reference
-report_stage 8_route
-report_slack 8_route
-report_functional 8_route
+report_stage $stage
+report_slack $stage
+report_functional $stage

@@ -105,20 +105,38 @@ $(CR)/8_route.odb: $(CR)/8_route.inputs $(CR)/8_route_fix.inputs
 # repair, each closed by an incremental detailed route. A round with nothing left writes its input
 # unchanged, so the last round's database is the one that the finish reads. The detailed route runs in
 # a session of its own after the repair session; one that meets a pin without an access point takes
-# out the wires around it and ends with exit code 3, and a new session routes again, four at most.
+# out the wires around it and ends with exit code 3, and a new session routes again, four at most. A
+# route that leaves routing violations writes ROUND_failed.odb, which keeps its input stamp beside it,
+# and the violations are mended as the detailed route's are (route_fix.tcl), in up to four sessions.
 define eco_round
 $$(CR)/$(2).inputs: $$(CR)/$(1).odb FORCE
 	@scripts/stamp.sh $$@ $$< $$(CR)/$(1)_ss.spef $$(CR)/$(1)_ff.spef flow/correlator/eco.tcl $$(CR_BACKEND)
-$$(CR)/$(2).odb: $$(CR)/$(2).inputs
-	ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/correlator/eco.tcl 2>&1 | tee $$(CR)/$(2).log
-	if [ -f $$(CR)/$(2)_repaired.odb ]; then \
-	  for session in 1 2 3 4; do \
+$$(CR)/$(2)_fix.inputs: $$(CR)/$(2).inputs FORCE
+	@scripts/stamp.sh $$@ $$< flow/correlator/route_fix.tcl
+$$(CR)/$(2).odb: $$(CR)/$(2).inputs $$(CR)/$(2)_fix.inputs
+	rm -f $$(CR)/$(2)_fix.odb $$(CR)/reports/$(2)_fix.drc.rpt
+	if [ -f $$(CR)/$(2)_failed.odb ] && cmp -s $$(CR)/$(2).inputs $$(CR)/$(2)_failed.inputs; then \
+	  echo "$$(CR)/$(2)_failed.odb is the ECO round of these inputs; its violations are mended"; \
+	else \
+	  rm -f $$(CR)/$(2)_failed.odb $$(CR)/$(2)_failed.inputs; \
+	  ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/correlator/eco.tcl 2>&1 | tee $$(CR)/$(2).log || exit 1; \
+	  [ -f $$(CR)/$(2)_repaired.odb ] || exit 0; \
+	  for session in 1 2 3 4 5; do \
+	    [ $$$$session -le 4 ] || { echo "$(2): pins without access points in four route sessions" >&2; exit 1; }; \
 	    status=0; \
 	    ECO_PHASE=route ECO_IN=$(1) ECO_OUT=$(2) $$(OPENROAD) flow/correlator/eco.tcl 2>&1 | tee -a $$(CR)/$(2).log || status=$$$$?; \
-	    [ $$$$status -eq 3 ] || exit $$$$status; \
+	    [ $$$$status -eq 0 ] && exit 0; \
+	    [ $$$$status -eq 3 ] || break; \
 	  done; \
-	  echo "$(2): pins without access points in four route sessions" >&2; exit 1; \
-	fi
+	  [ -f $$(CR)/$(2)_failed.odb ] || exit 1; \
+	  cp $$(CR)/$(2).inputs $$(CR)/$(2)_failed.inputs; \
+	fi; \
+	for session in 1 2 3 4; do \
+	  status=0; \
+	  ROUTE_FIX_STAGE=$(2) $$(OPENROAD) flow/correlator/route_fix.tcl 2>&1 | tee -a $$(CR)/$(2)_fix.log || status=$$$$?; \
+	  [ $$$$status -eq 3 ] || exit $$$$status; \
+	done; \
+	echo "$(2): routing violations left after four sessions of mending" >&2; exit 1
 endef
 $(eval $(call eco_round,8_route,8_eco1))
 $(eval $(call eco_round,8_eco1,8_eco2))
