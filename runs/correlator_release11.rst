@@ -6,9 +6,11 @@ pins with input the interface allows, and times the control reset's clear paths
 into the running core. The repairs change the top's RTL and flow, so the top is
 built again from RTL. The partition's RTL and flow are release 10.0's, and it
 is built from them unchanged. This record covers the repairs and their testbench
-evidence, the placement that failed with the clear arcs, and the build of the
-top, whose detailed route has left a few violations in one place that neither
-the router's later iterations nor the mending trials removed.
+evidence, the placement that failed with the clear arcs, and the builds of
+the top: the earlier ones, whose detailed routes left violations or whose
+global routes took south-strip nets round the partition row, the trials
+against those faults, and the build of the head's flow (ec96cce) from an empty
+build folder.
 
 Repairs
 -------
@@ -738,5 +740,64 @@ y 400 um, functional setup -0.203 ns (TNS -1.05 ns) and ff hold -0.243 ns.
 Its worst setup paths run from the core reset's register through clear arcs
 to ``correlated_stub`` outputs and a read sequencer register. The probe's
 +0.037 ns came from a new route in a session of its own at four threads; in
-the stage's session the route differs. The detailed route of this database
-has not run: it was ready at the end of the session.
+the stage's session the route differs. The detailed route and the ECO rounds
+of the same flow are in the next section.
+
+Build of the head's flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of ec96cce (e97f4e7's free sites beside the clock tree's cells,
+ed301ea's mending and 3732247's new route after the antenna rounds) ran from
+an empty build folder on a new machine, stage by stage, with the partition
+from release 10.0's RTL and flow again. The partition's sign-off gave
+``SIGNOFF PASS pattern_finder: 29 passed`` with setup +0.284 ns and hold
++0.062 ns (2,290 s with four jobs, beside the top's stages). The top's stages
+up to the global route repeated the figures of the builds above to the last
+digit: functional setup +0.068 ns after placement, 145 trim cells and the
+furthest port register +0.326 ns from the mean at ss and +0.126 ns at ff
+after the trees, -0.803 ns and ff hold -0.155 ns after their repair, -1.049 ns
+after the antenna rounds, and after the new route an overflow of 2,
+functional setup -0.203 ns (TNS -1.05 ns) and ff hold -0.243 ns (3,485 s for
+the global route stage).
+
+The detailed route at fourteen threads went from 34,247 violations after
+iteration 0 to 5,036 after iteration 4, 612 after iteration 10, 8 from
+iteration 21 to 25, and 0 after iteration 29 (4,309 s for the stage), so the
+mending stage did not run. On the extracted wires functional setup was
+-0.227 ns (TNS -1.16 ns) at ss, on paths from the core reset's register
+through clear arcs, and ff hold -0.317 ns, on scan paths from
+``u_coincidence`` into ``u_hit_input``; 261 nets were over the antenna ratio,
+44 pins over the slew limit and one over the capacitance limit. Counted on
+the routed database, no signal net whose pins all lie below y 200 um has a
+wire or guide above y 207 um. The die is 2,952.74 x 1,311.04 um, as before.
+
+The first ECO round read those wires. Its repair put in diodes for the 261
+nets, split 5 nets by a repeater halfway along their route, inserted 46 hold
+buffers and upsized 28 cells for setup, 1,009 cells in all, and estimated
+functional setup at +0.001 ns; its hold repair reported that some hold checks
+stayed under the margin (RSZ-0064). With the router's default end at
+iteration 64 (ec96cce's flow) its detailed route went from 7,560 violations
+after iteration 0 to 38 after iteration 15, and held 2 or 3 from iteration 22
+on, at about 2.5 minutes an iteration; it was stopped in iteration 43 with 2.
+The flow of c1da8ab ends a round's iterations at 29, as the route stage's, and
+mends what is left with ``route_fix.tcl``, as for the route stage. Its
+change to ``route_fix.tcl`` came after the route stage, which had left nothing
+to mend, so that stage's database was kept and its mending stamp written
+again. Run so, the round's repair repeated the same 1,009 cells, and its route
+repeated the counts and ended after iteration 29 with 2 violations (3,794 s
+for the route session). One mending session took out the wires of the four
+nets named in them (``u_coincidence/net6329``, ``u_coincidence/net10693``,
+``window[124]``, ``net5341``) and routed to 0 violations in 543 s. On the
+extracted wires after the round, functional setup is -0.078 ns (TNS -0.20 ns)
+at ss and ff hold -0.316 ns, with 15 antenna nets and 15 slew pins left; the
+cell area is 244,441 um2. So the round took setup from -0.227 ns to
+-0.078 ns, and hold, which its repair did not bring within the margin, not at
+all; why the hold repair leaves the worst scan paths has not been read yet.
+
+The second round (68 cells added, among them 2 antenna buffers and 2 split
+repeaters; its repair estimating -0.078 ns) was in its detailed route when
+the session ended. The later rounds, the final stage, the top's sign-off, the
+own checks and the hand-off have not run on this build. Beside the rounds, the
+floorplan check passed with its two utilization open items and rejected the
+flipped partition, and the tree stage's bound rejected a hit register clocked
+three delay cells late (+2.602 ns from the mean at ss).

@@ -819,3 +819,27 @@ Releases and the closure runs between them are described in
      - 2
      - 
      - 
+   * - top build of the head's flow from an empty build folder on a new
+       machine (:doc:`correlator_release11`)
+     - correlator
+     - ec96cce
+     - detailed route 0 violations after iteration 29 (4,309 s), no mending;
+       slack on the extracted wires of the route
+     - -0.227
+     - -1.16
+     - -0.317
+     - 2
+     - 0
+     - 241,418
+   * - its first ECO round, with its route's iterations ending at 29 and
+       one mending session (:doc:`correlator_release11`)
+     - correlator
+     - c1da8ab
+     - 2 violations after iteration 29 (3,794 s), 0 after mending (543 s);
+       15 antenna nets and 15 slew pins left
+     - -0.078
+     - -0.20
+     - -0.316
+     - 
+     - 0
+     - 244,441

@@ -88,28 +88,29 @@ wait of over 4,096 crossings, a phase error lost in the first cycle of a
 `STATUS` clear, and a `board_enable` change at the end of a core reset missed
 by crossing 0. The flow's repair and flat timing now also time the control
 reset's clear paths into the running core (run record Release 11.0 build).
-The new RTL has a routed top (ed301ea's flow) but no finished one, so none of
-these repairs is in a finished layout: the last finished layout is release 10.0's, of
-478cb8f, and its views still have the four faults. The testbench has a check
-for each that fails on release 10.0's RTL and passes on the new one, and at
-8edf5bf's bench every run passes, coverage is 99.71% of lines and 99.61% of
-branches, and the mutant draw is caught in full (30 of 30 and 20 of 20).
+The new RTL has a routed top from the flow at the head but no finished one,
+so none of these repairs is in a finished layout: the last finished layout is
+release 10.0's, of 478cb8f, and its views still have the four faults. The
+testbench has a check for each that fails on release 10.0's RTL and passes on
+the new one, and at 8edf5bf's bench every run passes, coverage is 99.71% of
+lines and 99.61% of branches, and the mutant draw is caught in full (30 of 30
+and 20 of 20).
 
-The build of the new RTL below ran stage by stage from an empty `build/` with
-the flow of ed301ea (run record Release 11.0 build, Free sites beside the
-clock tree's cells). Earlier builds of the new RTL did not finish their
-detailed route; that record also holds them and the trials against their
-violations.
+The build of the new RTL below ran stage by stage from an empty `build/` on a
+new machine with the flow of ec96cce, and of c1da8ab from the ECO rounds on
+(run record Release 11.0 build, Build of the head's flow). The earlier builds of the new RTL, whose routes left
+violations or whose global routes took south-strip nets round the partition
+row, and the trials against those faults are in the same record.
 
 | step on the new RTL | result |
 |---|---|
 | `size` at both levels with the limits at the specification's estimates | partition 14,903 logic cells (15,749 synthesized) against 25,500; top 10,895 (11,986 synthesized) against 22,500 |
 | partition build and `signoff run signoff/pattern_finder.toml` | rebuilt from release 10.0's RTL and flow: `SIGNOFF PASS pattern_finder: 29 passed`, setup +0.284 ns and hold +0.062 ns as in release 10.0 |
-| top placement, trees and global route | functional setup +0.068 ns at ss after placement, -0.803 ns after the trees' repair, -1.049 ns (ff hold -0.225 ns) after the global route's repair and antenna rounds; no overflow after steering and the timing rounds, 6 after the antenna rounds |
-| detailed route | 2 violations after iteration 29 (3,718 s); mended to 0 in the second of two mending sessions (427 s); die 2,952.74 x 1,311.04 um = 3,871,160 um2; functional setup -1.263 ns and ff hold -0.326 ns on the extracted wires |
-| ECO rounds | round 1: 0 routing violations after 32 iterations of its route (3,088 s); 14 antenna nets, 74 slew and 2 capacitance pins left; functional setup -1.674 ns and ff hold -0.334 ns. Round 2 was stopped in its route, since the misses come from six nets that the global route's antenna rounds took round the partition row |
-| global route with a new route after the antenna rounds (3732247) | overflow 2 after the new route, and no net of the south strip above y 400 um; functional setup -0.203 ns (TNS -1.05 ns; core reset paths through clear arcs into `correlated_stub` outputs) and ff hold -0.243 ns; 3,884 s. Its detailed route has not run |
-| final stage, top sign-off, own checks, hand-off | not run on the new RTL |
+| top placement, trees and global route | functional setup +0.068 ns at ss after placement, -0.803 ns after the trees' repair; the global route: overflow 2 after its new route from scratch following the antenna rounds, no net of the south strip routed above y 400 um, functional setup -0.203 ns (TNS -1.05 ns) and ff hold -0.243 ns (3,485 s) |
+| detailed route | 0 violations after iteration 29 (4,309 s), no mending; die 2,952.74 x 1,311.04 um = 3,871,160 um2; on the extracted wires functional setup -0.227 ns (TNS -1.16 ns; core reset paths through clear arcs) and ff hold -0.317 ns, 261 antenna nets, 44 slew pins and one capacitance pin |
+| ECO rounds (c1da8ab) | round 1: 1,009 cells added (diodes for the 261 antenna nets, 5 splits, 46 hold buffers, 28 cells upsized); its route ended after iteration 29 with 2 violations (3,794 s), and one mending session routed them to 0 (543 s); on the extracted wires functional setup -0.078 ns (TNS -0.20 ns) and ff hold -0.316 ns, 15 antenna nets and 15 slew pins left. Round 2 was in its detailed route when the session ended |
+| floorplan check, tree-check-negative | on this build: the floorplan check passed with its two utilization open items and rejected the flipped partition; the tree stage's bound rejected a hit register three delay cells late |
+| final stage, top sign-off, own checks but tree-check-negative, hand-off | not run on the new RTL |
 | CI | at bd25168, `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` in about 1,330 s; the commits since change the stages from the clock trees on, which CI does not run, and documents |
 
 Known weaknesses and open items:
@@ -132,17 +133,15 @@ Known weaknesses and open items:
   the control reset's paths through the control registers into the `clk`
   domain are timed by the flow's repair and by flat timing alone
   (`flat-timing`, its control reset rows).
-* The flow at the head has not routed the new RTL. Its global route ends at
-  -0.203 ns of functional setup and -0.243 ns of ff hold, for the later
-  stages' repair. The routed top of ed301ea, whose global route lacked the new
-  route after the antenna rounds, missed functional setup by 1.263 ns after
-  its route and 1.674 ns after its first ECO round, on six south-strip nets
-  that those rounds' incremental updates took up through the partition
-  channels and back; the ECO rounds' repair, which estimates the nets it
-  changes from placement, saw -0.115 ns there. Hold repair in the trees' stage
-  and the global route runs with the test pins free, where shift paths miss
-  setup by several ns, so setup slack does not hold it back on a functional
-  path (run record Release 11.0 build).
+* The new RTL's routed top has no finished ECO rounds yet (run record
+  Release 11.0 build, Build of the head's flow). After its first round it
+  misses functional setup by 0.078 ns and ff hold by 0.316 ns; that round's
+  hold repair left hold where the detailed route had it (-0.317 ns, on scan
+  paths from `u_coincidence` into `u_hit_input`), and why has not been read
+  yet. Hold
+  repair in the trees' stage and the global route runs with the test pins
+  free, where shift paths miss setup by several ns, so setup slack does not
+  hold it back on a functional path.
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
@@ -199,8 +198,8 @@ The top's stages after placement are these:
 | `5_tree` | a clock buffer at each partition clock pin, the clock trees built against the partition's views with an ideal edge at its pin, the port register trim, the bound of 0.45 ns on the port registers at ss and ff, and two free sites on either side of each clock tree cell in every legalization from here on |
 | `6_cts` | repair after the trees, on the views written for the pin's edge, with every `clk` port timed against the harder of the top's and the flat mean arrival |
 | `7_grt` | global route with channel steering, repair and antenna rounds on the global routes (run record Top-level channel traffic), then a new route from scratch with the diodes in place (run record Release 11.0 build, ECO rounds) |
-| `8_route` | detailed route on fourteen threads, its iterations ending at 29, and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the wires of the signal nets named in the violations are taken out and routed again, twelve iterations a session, and a session that stops on a pin without an access point takes out the wires of the nets around that pin for the next one. At ed301ea: 3,718 s, 2 violations, 0 after two mending sessions (run record Release 11.0 build) |
-| `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO). Each round's detailed route runs in a session of its own, again after a pin without an access point (Correlator plan, ECO rounds) |
+| `8_route` | detailed route on fourteen threads, its iterations ending at 29, and then, if violations are left, their mending on the routed database in up to four sessions (`route_fix.tcl`): the wires of the signal nets named in the violations are taken out and routed again, twelve iterations a session, and a session that stops on a pin without an access point takes out the wires of the nets around that pin for the next one. At ec96cce: 0 violations after iteration 29, 4,309 s, no mending (run record Release 11.0 build) |
+| `8_eco1` to `8_eco4`, `8_eco` | five ECO rounds on the routed wires: diodes, a buffer beside each pin that a round of diodes left over the antenna ratio, slew and capacitance splits, hold, and functional setup below 0.05 ns (run record Top-level ECO). Each round's detailed route runs in a session of its own, again after a pin without an access point, and violations that it leaves are mended as the detailed route's are, by `route_fix.tcl` (Correlator plan, ECO rounds and Last routing violations) |
 | `9_final` | fill and GDS |
 
 The hand-off views of each level are the GDS (`build/LEVEL/9_final.gds`), the
