@@ -31,11 +31,16 @@ $(SRAM_LEF): scripts/sram_lef.sh
 .PHONY: sram-views
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
+# cell LEF without a gate area on the antenna diode, for both levels
+CELL_LEF := build/cells/sky130_fd_sc_hd.lef
+$(CELL_LEF): scripts/cell_lef.sh
+	scripts/cell_lef.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/$(notdir $@) $@
+
 # pattern_finder
 PF := build/pattern_finder
 PF_SETTINGS := flow/common/settings.tcl flow/pattern_finder/settings.tcl
 PF_OPENROAD := $(PF_SETTINGS) flow/common/open.tcl flow/common/rc.tcl \
-	constraints/pattern_finder.flow.sdc constraints/pattern_finder.func.sdc
+	constraints/pattern_finder.flow.sdc constraints/pattern_finder.func.sdc $(CELL_LEF)
 PF_RTL := $(shell cat flow/pattern_finder/rtl.f)
 
 $(PF):
@@ -46,7 +51,7 @@ $(PF)/1_synth.inputs: FORCE | $(PF)
 $(PF)/1_synth.v: $(PF)/1_synth.inputs
 	$(YOSYS) -q -l $(PF)/1_synth.log -c flow/pattern_finder/synth.tcl
 
-$(PF)/2_floorplan.inputs: $(PF)/1_synth.v FORCE
+$(PF)/2_floorplan.inputs: $(PF)/1_synth.v $(CELL_LEF) FORCE
 	@scripts/stamp.sh $@ $< flow/pattern_finder/floorplan.tcl $(PF_OPENROAD)
 $(PF)/2_floorplan.odb: $(PF)/2_floorplan.inputs
 	$(OPENROAD) flow/pattern_finder/floorplan.tcl 2>&1 | tee $(PF)/2_floorplan.log

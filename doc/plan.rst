@@ -1156,3 +1156,21 @@ writes the database again and ends, and a new session routes it, four at most.
 In the third release 10.0 attempt the retry in the same session began at the
 stopped route's 2,402 violations and never came below 2,423; from a new
 session the same round routed clean (run record Release 10.0 build).
+
+Antenna diodes in the cell view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's cell LEF gives the pin of its antenna diode, ``diode_2``, a gate
+area equal to its diffusion area (0.4347 um2), though the cell draws no gate.
+The router's antenna check and repair add that area to the gates of the net,
+so each diode that the repair puts on a net lowers the net's ratio as a gate
+would, on top of raising the limit as a diode does. Both levels therefore read
+a run-time copy of the cell LEF without that one line (``scripts/cell_lef.sh``),
+and the partition's abstract, which sums the gate area behind each input from
+the same copy, counts no diode as a gate. On the routed partition of
+b6a4ce2's flow, read with the copy, the check finds two nets over the ratio
+that it passed with the kit's view: ``net1028`` into ``_26825_/D`` has a met3
+side-area ratio of 3,053 against 2,774 with its one diode, which the kit's
+view had put at 818. With the copy, the partition's global-route antenna
+rounds end at 0 nets and its route stage's antenna check at 0 after one round
+of diodes (route stage, 2,027 s); ``net1028`` ends with twelve diodes.

@@ -9,7 +9,7 @@ export PARTITION_IDEAL_VIEWS ?= $(PARTITION_VIEWS)/ideal
 PARTITION_ODB ?= $(PF)/9_final.odb
 CR_SETTINGS := flow/common/settings.tcl flow/correlator/settings.tcl
 CR_OPENROAD := $(CR_SETTINGS) flow/common/open.tcl flow/common/rc.tcl flow/correlator/libraries.tcl \
-	constraints/correlator.flow.sdc constraints/correlator.func.sdc $(SRAM_LIB) $(SRAM_LEF) \
+	constraints/correlator.flow.sdc constraints/correlator.func.sdc $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) \
 	$(PARTITION_VIEWS)/pattern_finder.lef $(PARTITION_VIEWS)/pattern_finder_ss.lib $(PARTITION_VIEWS)/pattern_finder_ff.lib \
 	$(PARTITION_IDEAL_VIEWS)/pattern_finder_ss.lib $(PARTITION_IDEAL_VIEWS)/pattern_finder_ff.lib
 CR_RTL := $(sort $(wildcard rtl/*.sv))
