@@ -17,7 +17,7 @@ FIXED_ADDRESSES := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo seta
 ifeq ($(FIXED_ADDRESSES),)
 $(warning setarch -R is refused on this host: OpenROAD runs with address randomization, and the top's clock tree stage may not repeat)
 endif
-OPENROAD := $(FIXED_ADDRESSES) openroad -no_init -no_splash -exit
+OPENROAD = env PDK_ROOT=$(CURDIR)/$(FLOW_KIT) $(FIXED_ADDRESSES) openroad -no_init -no_splash -exit
 export STAMP_TOOLS := $(shell yosys -V; openroad -version)
 
 # SRAM view without the address and mask slew limit, for the top level
@@ -31,10 +31,12 @@ $(SRAM_LEF): scripts/sram_lef.sh
 .PHONY: sram-views
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
-# cell LEF without a gate area on the antenna diode, for both levels
-CELL_LEF := build/cells/sky130_fd_sc_hd.lef
+# The flow's OpenROAD sessions read the kit through a run-time view of it whose cell LEF gives the
+# antenna diode no gate area (scripts/cell_lef.sh); every other file is the kit's own.
+FLOW_KIT := build/kit
+CELL_LEF := $(FLOW_KIT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 $(CELL_LEF): scripts/cell_lef.sh
-	scripts/cell_lef.sh $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/$(notdir $@) $@
+	scripts/cell_lef.sh $(PDK_ROOT) $(FLOW_KIT)
 
 # pattern_finder
 PF := build/pattern_finder

@@ -1164,10 +1164,12 @@ The kit's cell LEF gives the pin of its antenna diode, ``diode_2``, a gate
 area equal to its diffusion area (0.4347 um2), though the cell draws no gate.
 The router's antenna check and repair add that area to the gates of the net,
 so each diode that the repair puts on a net lowers the net's ratio as a gate
-would, on top of raising the limit as a diode does. Both levels therefore read
-a run-time copy of the cell LEF without that one line (``scripts/cell_lef.sh``),
-and the partition's abstract, which sums the gate area behind each input from
-the same copy, counts no diode as a gate. On the routed partition of
+would, on top of raising the limit as a diode does. The flow's OpenROAD
+sessions of both levels therefore read the kit through a run-time view of it
+(``scripts/cell_lef.sh``, under ``build/kit``) in which every entry is a link
+to the kit's own except the cell LEF, a copy without that one line; the
+partition's abstract, which sums the gate area behind each input from the same
+LEF, counts no diode as a gate. On the routed partition of
 b6a4ce2's flow, read with the copy, the check finds two nets over the ratio
 that it passed with the kit's view: ``net1028`` into ``_26825_/D`` has a met3
 side-area ratio of 3,053 against 2,774 with its one diode, which the kit's

@@ -801,3 +801,37 @@ own checks and the hand-off have not run on this build. Beside the rounds, the
 floorplan check passed with its two utilization open items and rejected the
 flipped partition, and the tree stage's bound rejected a hit register clocked
 three delay cells late (+2.602 ns from the mean at ss).
+
+Antenna view of the diode, and the build on it
+----------------------------------------------
+
+A sign-off of b6a4ce2's flow through all five ECO rounds failed the top on
+slew, hold, the port registers' spread and the hold goal, and the partition's
+GDS had a met3 antenna ratio of 3,115 against 2,774 on ``net1028`` into
+``_26825_/D``. On the partition routed here from b6a4ce2's flow,
+``check_antennas -verbose`` put that net's met3 side-area ratio at 818: the
+net has one ``diode_2``, whose pin the kit's LEF gives a gate area of 0.4347
+um2, and the check adds it to the 0.159 um2 of the flop's ``D``. Read with a
+copy of the LEF without that line, the same routed partition has 3,053 on
+that net and one more net over (3,111 against 2,952), and 0 with the kit's.
+
+The partition rebuilt from an empty build folder with the copy (2225c34): its
+global-route antenna rounds found 166, then 29, 6, 3 and 0 nets; its route
+stage 0 routing violations, 3 antenna nets, one round of diodes, 0 (2,027 s);
+``net1028`` has twelve diodes. ``signoff run signoff/pattern_finder.toml -j 4``
+on it: 28 passed, ``lock`` failed, since that commit changed
+``flow/common/settings.tcl``, a locked file (setup +0.327 ns, hold +0.060 ns).
+The copy is now given to the flow's OpenROAD sessions as a run-time view of
+the kit (``build/kit``), with the locked file as it was; ``signoff lock``
+passes. The databases of this build read the same LEF, but the partition has
+not been built and signed off with the view.
+
+The top on that partition: after the trees' repair functional setup -1.159 ns
+at ss and ff hold -0.136 ns; global route overflow 2, functional setup
++0.082 ns, hold -0.199 ns at ss and -0.127 ns at ff (1,103 s). Its detailed
+route had 17 violations after iteration 24 when the session ended.
+
+A delay cell beside each register pin that the hold repair leaves
+(``runs/trials/hold_delay_pins.tcl``) ran once on the routed partition with a
+margin of 0.12 ns, where it put 1,734 cells in the first pass and found 1,997
+pins below the margin in the second; it has not run on the top.

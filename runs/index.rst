@@ -843,3 +843,14 @@ Releases and the closure runs between them are described in
      - 
      - 0
      - 244,441
+   * - top build on the partition routed with the antenna view of the diode
+       (:doc:`correlator_release11`)
+     - correlator
+     - 2225c34
+     - global route (1,103 s); functional setup at ss, ff hold
+     - +0.082
+     - 0.00
+     - -0.127
+     - 2
+     - 
+     - 

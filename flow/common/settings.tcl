@@ -4,8 +4,7 @@
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set cell_dir $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-# The flow reads a copy of the cell LEF whose antenna diode carries no gate area (scripts/cell_lef.sh).
-set cell_lef build/cells/sky130_fd_sc_hd.lef
+set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
 set corner_libs [dict create \
     ss $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     tt $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \

@@ -44,19 +44,22 @@ if {$phase eq "repair"} {
 set block [ord::get_db_block]
 
 # what is left to repair on the extracted wires: antenna nets, slew and capacitance pins at ss,
-# and hold at ff with the test pins free (the flow SDC), as sign-off times it in shift mode
+# and hold at ss and ff with the test pins free (the flow SDC), as sign-off times it in shift mode.
+# Hold counts at both corners: where a capture clock comes late, ss misses by more than ff (sign-off
+# of b6a4ce2's build: -0.599 ns at ss, -0.321 ns at ff on one scan input).
 proc eco_misses {tag} {
     global build_dir
     set antenna [check_antennas -report_file $build_dir/reports/$tag.antenna.rpt]
     set slew [sta::max_slew_violation_count]
     set cap [sta::max_capacitance_violation_count]
-    set hold [worst_slack -min -corner ff]
-    puts [format "%s: %d antenna nets, %d slew and %d capacitance pins, ff hold WNS %.3f ns" \
-        $tag $antenna $slew $cap $hold]
+    set hold_ss [worst_slack -min -corner ss]
+    set hold_ff [worst_slack -min -corner ff]
+    puts [format "%s: %d antenna nets, %d slew and %d capacitance pins, hold WNS %.3f ns at ss, %.3f ns at ff" \
+        $tag $antenna $slew $cap $hold_ss $hold_ff]
     report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/$tag.electrical.rpt
-    report_checks -corner ff -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
         > $build_dir/reports/$tag.hold.rpt
-    return [list $antenna $slew $cap $hold]
+    return [list $antenna $slew $cap [expr {min($hold_ss, $hold_ff)}]]
 }
 
 # Cells, their masters, locations and nets, to find what a round changed.

@@ -113,6 +113,38 @@ row, and the trials against those faults are in the same record.
 | final stage, top sign-off, own checks but tree-check-negative, hand-off | not run on the new RTL |
 | CI | at bd25168, `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` in about 1,330 s; the commits since change the stages from the clock trees on, which CI does not run, and documents |
 
+A sign-off of b6a4ce2's flow run through all five ECO rounds, from a clean
+checkout, fails the top on slew (12 pins over 1 ns at ss, the worst the input
+of a split repeater of the last round at 1.826 ns and the input of
+`clkbuf_leaf_116_clk_regs` at 1.227 ns), on hold in both modes (-0.599 ns at
+ss, -0.434 ns at tt and -0.321 ns at ff, `u_coincidence/_1734_/Q` into the
+scan input `u_hit_input/_1580_/SCD`; 14, 29 and 36 endpoints), on the port
+registers' spread (`u_hit_input/_1268_` 0.711 ns after the mean at ss, 72 of
+658 over 0.5 ns) and on the hold goal; and that partition's GDS has a met3
+antenna ratio of 3,115 against 2,774 on `net1028`. None of these is mended in
+a built layout yet:
+
+* The antenna fault is the kit's view of its diode (Correlator plan, Antenna
+  diodes in the cell view). With the flow's run-time view of the kit, the
+  partition rebuilt from an empty `build/` routed with 0 antenna nets and 0
+  violations, and `signoff run signoff/pattern_finder.toml` on that build
+  passed every check but `lock` (28 passed; setup +0.327 ns, hold +0.060 ns):
+  that build read the copy through `flow/common/settings.tcl`, a locked file,
+  which is now back as locked, with the view given by the Makefile. The lock
+  then passes (`signoff lock`); the partition has not been built and signed
+  off again since.
+* The top's build on that partition reached its global route (overflow 2,
+  functional setup +0.082 ns at ss, hold -0.199 ns at ss and -0.127 ns at ff,
+  1,103 s); its detailed route had 17 violations after iteration 24 when the
+  session ended, so nothing after it has run.
+* The ECO rounds now weigh hold at ss as well as ff. Why their hold repair
+  leaves the scan input above where it stood is not established;
+  `runs/trials/hold_delay_pins.tcl` (on the flow of this commit, against a
+  routed top) tries a delay cell beside each register pin that the repair
+  leaves, and has run only once, on the routed partition. The late
+  `u_hit_input` branch (slew and port spread) and the last round's split
+  repeater have no change in the flow yet.
+
 Known weaknesses and open items:
 
 * The builder balances the top's registers against the partitions behind the
@@ -170,7 +202,8 @@ the build and CI are in `runs/trials/`: `dataflow_trial_c.diff` and
 `strip_wiring_trial_b.diff` are patches on 368bc51, run with `quick_grt.tcl`;
 `cell_padding.diff` is a patch on f1d9b8b; the scripts in `route_mend/` run at
 f1d9b8b on that commit's failed route database (`8_route_failed.odb`), and
-`fresh_grt.tcl` at ed301ea on that commit's global-routed database. No ECO
+`fresh_grt.tcl` at ed301ea on that commit's global-routed database, and
+`hold_delay_pins.tcl` at the head on the routed top's database. No ECO
 or metal patch of a layout is kept outside the flow.
 
 ## Building
