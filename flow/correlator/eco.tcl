@@ -6,6 +6,7 @@ source flow/common/backend.tcl
 source flow/correlator/backend.tcl
 source flow/common/slack.tcl
 source flow/common/checks.tcl
+source flow/correlator/antenna.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -76,16 +77,12 @@ proc cell_table {} {
     return $table
 }
 
-# Signal nets with a pin over the slew or capacitance limit on the extracted wires. A clock net is
-# left to the clock tree stage: split here, its sinks' later clock was not seen by the hold repair
-# that followed (the new nets have no wires yet), and hold at ff fell to -0.175 ns. On the routed top these
-# are long nets, some of which the global router sent round the SRAM row through the north strip on
-# met1 and met2 (run record Top-level ECO), where the wire's resistance, not the driver, makes the
-# slew: a stronger driver does not help. The resizer's repair_design is not used here. It sizes from
-# placement estimates for the nets that it changes (EST-0027) and reported such nets repaired
-# without change, and a long-wire repeater that it planned was legalized 117 um away, where it
-# drove 0.28 pF with 2.3 ns of slew.
-proc slow_nets {} {
+# Nets with a pin over the slew or capacitance limit on the extracted wires, clock nets with them when
+# with_clocks is set. The resizer's repair_design is not used here. It sizes from placement estimates
+# for the nets that it changes (EST-0027) and reported such nets repaired without change, and a
+# long-wire repeater that it planned was legalized 117 um away, where it drove 0.28 pF with 2.3 ns of
+# slew.
+proc slow_nets {{with_clocks 0}} {
     tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
     set nets [dict create]
     foreach line [split $text "\n"] {
@@ -98,10 +95,58 @@ proc slow_nets {} {
             error "slow_nets: no pin or port $name"
         }
         set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {$net eq "NULL" || (!$with_clocks && [$net getSigType] eq "CLOCK")} continue
         dict set nets [$net getName] $net
     }
     return [dict values $nets]
+}
+
+# A slow net's driver first takes the smallest larger size of its own function (up to 16) that brings
+# every pin of the net to eco_slew_target or below, or else the largest. A resized cell keeps its net,
+# so its slew is timed here on the same extracted wire, and the hold repair that follows sees the new
+# arrival at a clock net's sinks; a split's new nets have placement estimates only, and a split of the
+# last round is timed by no round after it (sign-off of b6a4ce2's build: 1.826 ns at the input of the
+# last round's split repeater, and 1.227 ns at the input of a clock leaf buffer, whose net was left
+# alone). On the detailed route of 2225c34's build, the largest size took three of the four slow nets'
+# worst pin from 1.17 to 1.37 ns down to 0.43 to 0.94 ns (run record Release 11.0 build, Slow nets
+# and their drivers). Clock nets are sized and never split. A driver that the flow must not touch (a
+# partition's clock pin buffer), a port or a macro stays as it is.
+set eco_slew_target 0.85
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        set pin [get_pins -quiet [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+proc upsize_driver {net} {
+    global eco_slew_target dont_use
+    set driver NULL
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver $term } }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || ![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return 0 }
+    set sizes {}
+    foreach cell [get_lib_cells */${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other] || $other <= $size || $other > 16} continue
+        set banned 0
+        foreach pattern $dont_use { if {[string match $pattern $name]} { set banned 1 } }
+        if {!$banned} { lappend sizes [list $other $name] }
+    }
+    if {![llength $sizes]} { return 0 }
+    set before [net_worst_slew $net]
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach row [lsort -integer -index 0 $sizes] {
+        replace_cell [get_cells $inst_name] [lindex $row 1]
+        if {[net_worst_slew $net] <= $eco_slew_target} break
+    }
+    puts [format "upsize %s %s -> %s on %s (%s): worst pin %.3f -> %.3f ns" $inst_name $master [lindex $row 1] \
+        [$net getName] [$net getSigType] $before [net_worst_slew $net]]
+    return 1
 }
 
 # A repeater halfway along such a net's route to its far loads: of the net's route guides clear of
@@ -179,71 +224,12 @@ proc split_net {net cell index} {
     return 1
 }
 
-# Gate pins over the antenna ratio in an antenna report, as a list of instance/pin names.
-proc antenna_pins {report} {
-    set pins [dict create]
-    if {![file exists $report]} { return {} }
-    set file [open $report]
-    set pin {}
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^Net: } $line]} { set pin {}; continue }
-        if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} { set pin $name; continue }
-        if {$pin ne {} && [string match {*(VIOLATED)*} $line]} { dict set pins $pin 1 }
-    }
-    close $file
-    return [dict keys $pins]
-}
-
-# The database pin of an instance/pin name from an antenna report.
-proc report_term {name} {
-    global block
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "antenna pin $name: no instance" }
-    set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$term eq "NULL"} { error "antenna pin $name: no such pin" }
-    return $term
-}
-
-# A gate pin over the antenna ratio at the start of this round and of the previous one: the diodes
-# of that round did not clear it, and the router's repair leaves a net that has diodes alone
-# (GRT-0243). On release 3.0's routed top, u_slice2/hit_beat[138] kept a met3 ratio of 859 against
-# 400 through four rounds: the partition's abstract gives its pins no diode area, and the router
-# reached the diodes beside the pin through met4, so they did not count for the met3 wire. Such a pin
-# gets a buffer of its own beside it (outside the partition for a partition pin). The pin's wire is
-# then a few microns long, and the long wire ends at the buffer's input, whose gate area (0.7425 um2
-# for buf_8, against 0.126 um2 at a partition input) divides its ratio by about six.
-proc buffer_antenna_pins {pins cell} {
-    global block
-    set index 0
-    foreach name $pins {
-        set term [report_term $name]
-        set inst [$term getInst]
-        if {[[$inst getMaster] getName] eq $::diode_cell} continue
-        set box [$term getBBox]
-        set x [$box xCenter]
-        set y [$box yCenter]
-        if {[[$inst getMaster] isBlock]} {
-            # just outside the edge of the partition that the pin lies on
-            set edge [$inst getBBox]
-            set gap [ord::microns_to_dbu 3]
-            set sides [list \
-                [list [expr {$y - [$edge yMin]}] $x [expr {[$edge yMin] - $gap}]] \
-                [list [expr {[$edge yMax] - $y}] $x [expr {[$edge yMax] + $gap}]] \
-                [list [expr {$x - [$edge xMin]}] [expr {[$edge xMin] - $gap}] $y] \
-                [list [expr {[$edge xMax] - $x}] [expr {[$edge xMax] + $gap}] $y]]
-            lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
-        }
-        set pin [get_pins -quiet [string map {\\ {}} $name]]
-        if {$pin eq ""} { error "buffer_antenna_pins: no timing pin for $name" }
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        puts "antenna buffer for $name at $location on [[$term getNet] getName]"
-        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-            -buffer_name antenna_buf_${::eco_out}_$index -net_name antenna_net_${::eco_out}_$index
-        incr index
-    }
-    return $index
-}
+# Antenna buffers of a round: a gate pin over the antenna ratio at the start of this round and of the
+# previous one, whose diodes did not clear it, gets a buffer of its own (buffer_antenna_pins,
+# flow/correlator/antenna.tcl); the router's repair leaves a net that has diodes alone (GRT-0243). On
+# release 3.0's routed top, u_slice2/hit_beat[138] kept a met3 ratio of 859 against 400 through four
+# rounds: the partition's abstract gives its pins no diode area, and the router reached the diodes
+# beside the pin through met4, so they did not count for the met3 wire.
 
 # The round's incremental detailed route. On a pin without an access point (DRT-1231) the wires of the
 # nets around it are taken out, the database is written again and the session ends with exit code 3,
@@ -331,7 +317,7 @@ if {$phase eq "repair"} {
             }
         }
         if {[llength $persistent]} {
-            puts "$eco_out: [buffer_antenna_pins $persistent $eco_split_cell] pins over the antenna ratio after a round of diodes get a buffer"
+            puts "$eco_out: [buffer_antenna_pins $persistent $eco_split_cell antenna_buf_$eco_out] pins over the antenna ratio after a round of diodes get a buffer"
         }
         # Slew, capacitance and hold on the extracted wires. The resizer estimates the nets that it makes
         # from placement (EST-0027), and the extracted wires stand for the rest. Setup is met with margin,
@@ -343,6 +329,9 @@ if {$phase eq "repair"} {
                 lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
+        set upsized 0
+        foreach net [slow_nets 1] { incr upsized [upsize_driver $net] }
+        puts "$eco_out: $upsized drivers of slow nets upsized"
         set split 0
         foreach net [slow_nets] { incr split [split_net $net $eco_split_cell $split] }
         puts "$eco_out: $split nets split by a repeater halfway along their route"

@@ -7,6 +7,7 @@ source flow/common/slack.tcl
 source flow/common/checks.tcl
 source flow/common/fanout_tree.tcl
 source flow/correlator/steer.tcl
+source flow/correlator/antenna.tcl
 set_thread_count $thread_count
 set start [clock seconds]
 
@@ -95,6 +96,23 @@ detailed_placement
 route_again repair_design
 puts "repair_design and a new route took [expr {[clock seconds] - $step_start}] s"
 report_slack 7_grt_after_design
+
+# Antenna buffers on these routes (flow/correlator/antenna.tcl): a gate pin whose ratio is above what
+# one diode allows, with the margin of the diode rounds, gets a buffer beside it, ahead of the timing
+# rounds so that they time it. Left to the diode rounds, such pins took stacks of diodes: on the
+# global routes of 375bedb's flow, 225 pins were over 1,942, and the rounds put 4,679 diodes on 523
+# nets, 223 of them with ten or more, which loaded those nets past the slew limit (run record
+# Release 11.0 build, Antenna buffers on the global routes).
+set step_start [clock seconds]
+set antenna_report $build_dir/reports/7_grt_antenna_buffers.rpt
+set antenna_nets [check_antennas -report_file $antenna_report]
+set antenna_buffer_ratio [expr {$antenna_one_diode_limit * (100 - $antenna_margin) / 100.0}]
+set antenna_buffers [buffer_antenna_pins [antenna_pins $antenna_report $antenna_buffer_ratio] $eco_split_cell antenna_buf_grt]
+puts "antenna buffers: $antenna_nets nets over the ratio, $antenna_buffers pins over $antenna_buffer_ratio buffered"
+detailed_placement
+route_again "the antenna buffers"
+puts "antenna buffers and a new route took [expr {[clock seconds] - $step_start}] s"
+report_slack 7_grt_after_antenna_buffers
 
 # Setup and hold, a round at a time with a new route, until a round leaves nothing to repair.
 for {set round 1} {$round <= $timing_rounds} {incr round} {

@@ -72,7 +72,7 @@ $(CR)/6_cts.odb: $(CR)/6_cts.inputs
 	$(OPENROAD) flow/correlator/cts.tcl 2>&1 | tee $(CR)/6_cts.log
 
 $(CR)/7_grt.inputs: $(CR)/6_cts.odb FORCE
-	@scripts/stamp.sh $@ $< flow/correlator/grt.tcl flow/correlator/steer.tcl flow/common/fanout_tree.tcl $(CR_BACKEND)
+	@scripts/stamp.sh $@ $< flow/correlator/grt.tcl flow/correlator/steer.tcl flow/correlator/antenna.tcl flow/common/fanout_tree.tcl $(CR_BACKEND)
 $(CR)/7_grt.odb: $(CR)/7_grt.inputs
 	$(OPENROAD) flow/correlator/grt.tcl 2>&1 | tee $(CR)/7_grt.log
 
@@ -110,7 +110,7 @@ $(CR)/8_route.odb: $(CR)/8_route.inputs $(CR)/8_route_fix.inputs
 # and the violations are mended as the detailed route's are (route_fix.tcl), in up to four sessions.
 define eco_round
 $$(CR)/$(2).inputs: $$(CR)/$(1).odb FORCE
-	@scripts/stamp.sh $$@ $$< $$(CR)/$(1)_ss.spef $$(CR)/$(1)_ff.spef flow/correlator/eco.tcl $$(CR_BACKEND)
+	@scripts/stamp.sh $$@ $$< $$(CR)/$(1)_ss.spef $$(CR)/$(1)_ff.spef flow/correlator/eco.tcl flow/correlator/antenna.tcl $$(CR_BACKEND)
 $$(CR)/$(2)_fix.inputs: $$(CR)/$(2).inputs FORCE
 	@scripts/stamp.sh $$@ $$< flow/correlator/route_fix.tcl
 $$(CR)/$(2).odb: $$(CR)/$(2).inputs $$(CR)/$(2)_fix.inputs
