@@ -823,15 +823,134 @@ on it: 28 passed, ``lock`` failed, since that commit changed
 ``flow/common/settings.tcl``, a locked file (setup +0.327 ns, hold +0.060 ns).
 The copy is now given to the flow's OpenROAD sessions as a run-time view of
 the kit (``build/kit``), with the locked file as it was; ``signoff lock``
-passes. The databases of this build read the same LEF, but the partition has
-not been built and signed off with the view.
+passes. The databases of this build read the same LEF; the build of the
+partition with the view is in the next section.
 
 The top on that partition: after the trees' repair functional setup -1.159 ns
 at ss and ff hold -0.136 ns; global route overflow 2, functional setup
 +0.082 ns, hold -0.199 ns at ss and -0.127 ns at ff (1,103 s). Its detailed
-route had 17 violations after iteration 24 when the session ended.
+route ended after iteration 29 with 17 violations and 299 nets over the
+antenna ratio (10,091 s, beside the partition's build and sign-off).
+Its mending is in the next section.
 
 A delay cell beside each register pin that the hold repair leaves
 (``runs/trials/hold_delay_pins.tcl``) ran once on the routed partition with a
 margin of 0.12 ns, where it put 1,734 cells in the first pass and found 1,997
 pins below the margin in the second; it has not run on the top.
+
+Partition from the view, and the top's diodes
+---------------------------------------------
+
+The partition built from an empty build folder with 375bedb's flow, which
+reads the kit through the view (``build/kit``): its databases from synthesis
+to the final stage, its timing views, abstract and latency table are
+byte-identical to those of 2225c34's build above, and its SPEF and GDS differ
+from them only in their date stamps. Its route stage: 0 routing violations,
+3 antenna nets, one round of diodes, 0 (2,017 s).
+``signoff run signoff/pattern_finder.toml -j 4`` on it: ``SIGNOFF PASS
+pattern_finder: 29 passed``, with setup +0.327 ns and hold +0.060 ns, lock
+included (about 3,600 s, beside the top's stages).
+
+The top's floorplan and power grid, built again on that partition, are
+byte-identical to those of 2225c34's build, and the inputs of its later
+stages differ from that build's only in the path by which they read the same
+cell LEF. Its placed, tree and clock-tree databases were therefore taken from
+that build, with their stage stamps written for the head's rules (the
+partition's and the floorplan's identity was checked; those three stages were
+not run again).
+
+On the global routes of that build, before its antenna rounds, the antenna
+check found 591 nets and 638 pins over the ratio. 225 pins on 216 nets had a
+side-area ratio over 1,942, the kit's limit with one antenna diode (2,774)
+less the diode rounds' margin of 30%, so no single diode could clear them.
+The rounds put 4,679 diodes on 523 nets: 223 nets had ten or more, and 4,388
+diodes sat on nets with four or more. On the detailed route (before its
+mending), with its wires extracted at both corners, 62 pins were over the
+slew limit at ss, all on four nets in ``u_control`` loaded with 13 to 24
+diodes each; the port registers came within 0.409 ns of the mean at ss and
+0.154 ns at ff, and hold was -0.011 ns at ss and -0.123 ns at ff. Its mending
+(``route_fix.tcl``) went from 17 violations to 235 after its first iteration,
+then 88, 98, 95, 95, 59 and 31, at up to 14 minutes an iteration, and was
+stopped in its eighth iteration.
+
+Antenna buffers on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage now gives each gate pin whose ratio on its global
+routes is above 1,942 a ``buf_8`` beside it, after the design repair and
+before the timing rounds (``flow/correlator/antenna.tcl``, the procedure
+that the ECO rounds already used for pins that a round of diodes did not
+clear). Its diode rounds then take the rest. On the same clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - diodes (nets; nets with ten or more)
+     - cells
+     - overflow
+     - functional setup at ss (ns)
+     - hold at ss / ff (ns)
+     - stage (s)
+   * - 2225c34's flow
+     - 4,679 (523; 223)
+     - 23,065
+     - 2
+     - +0.082
+     - -0.199 / -0.127
+     - 1,103
+   * - with the antenna buffers
+     - 1,829 (392; 81)
+     - 20,508
+     - 5
+     - -0.461
+     - -0.287 / -0.135
+     - 1,813
+
+The check before the buffers found 570 nets over the ratio and 228 pins over
+1,942, which took a buffer each. The diode rounds then found 94, 37 and 28
+nets after their jumpers. The worst functional setup path runs from the
+``hit_first`` input through a hold delay cell (``dlygate4sd3_1``, 1.455 ns at
+ss) put in by the timing rounds into ``u_hit_input/_1265_/D``; the worst hold
+at ss is the write enable of ``u_sram1``.
+
+Slow nets and their drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the extracted detailed route of 2225c34's flow, the largest size of each
+slow net's driver gave: ``u_control/place7006`` ``buf_12`` to ``buf_16``,
+1.395 to 1.333 ns; ``place7024`` ``buf_6`` to ``buf_16``, 1.373 to 0.939 ns;
+``_267_`` ``mux2i_1`` to ``mux2i_4``, 1.363 to 0.525 ns; ``_297_``
+``a21oi_1`` to ``a21oi_4``, 1.166 to 0.432 ns; 23 pins stayed over the limit.
+The ECO rounds now size a slow net's driver up, to the smallest larger size
+that brings its pins to 0.85 ns or the largest, before they split what is
+still over; run with the rounds' own procedures on that route, it sized the
+four drivers (``_297_`` to ``a21oi_2``, 0.697 ns) and left one net to split.
+No ECO round has run with it yet.
+
+
+Hold repair and the clear arcs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same extracted detailed route, the ECO rounds' hold repair
+(``repair_timing -hold`` with the rounds' margin of 0.06 ns and setup margin
+0) found 293 endpoints below the margin, inserted 7 hold buffers and left
+hold at -0.011 ns at ss and -0.123 ns at ff. Its trace shows why: the worst
+endpoints are scan inputs such as ``u_record_builder/_215_/SCD``, fed
+straight from a flop with a clear (``u_anode_window/_5994_/Q``), whose
+setup slack is 10.876 ns on the rising edge but 1.014 ns on the falling one.
+That falling edge is the core reset's path from ``rst_n`` through the flop's
+clear arc, which the flow times (the clear arcs are on). The resizer puts a
+hold buffer on a pin only where the setup slack of each edge is above the
+buffer's delay at ss, and the delay cell that it picks (``dlygate4sd3_1``,
+1.2 to 1.45 ns at ss) is slower than that.
+
+With the slower delay cells barred in a second pass (``dlygate4sd2_1``,
+``dlygate4sd3_1``, ``dlymetal6s4s_1``, ``dlymetal6s6s_1``,
+``clkdlybuf4s50``), it found 81 endpoints, inserted 24 buffers and reached
++0.240 ns at ss and -0.036 ns at ff; a third pass with every delay cell
+barred inserted 13 more and left the worst at -0.036 ns on
+``u_record_builder/_211_/SCD``, whose falling edge has 0.288 ns of setup
+slack. The ECO rounds now repair hold in these three passes, each run only
+while hold is below the margin. These figures come from sessions on that
+database; no ECO round has run with the passes yet.

@@ -854,3 +854,38 @@ Releases and the closure runs between them are described in
      - 2
      - 
      - 
+   * - top detailed route of 2225c34's build, and its mending
+       (:doc:`correlator_release11`)
+     - correlator
+     - 2225c34
+     - 17 violations and 299 antenna nets after iteration 29 (10,091 s);
+       mending stopped at 31 violations; 62 slew pins on four diode-laden
+       nets; extracted hold at ss and ff
+     - 
+     - 
+     - -0.123
+     - 
+     - 17
+     - 
+   * - top global route with antenna buffers (:doc:`correlator_release11`)
+     - correlator
+     - 6b192df
+     - global route (1,813 s), 228 antenna buffers, 1,829 diodes;
+       functional setup at ss, ff hold
+     - -0.461
+     - -0.77
+     - -0.135
+     - 5
+     - 
+     - 241,946
+   * - partition from 375bedb's flow with the kit view, and its sign-off
+       (:doc:`correlator_release11`)
+     - pattern_finder
+     - 375bedb
+     - routed, 0 antenna nets; ``SIGNOFF PASS pattern_finder: 29 passed``
+     - +0.327
+     - 0.00
+     - +0.060
+     - 
+     - 0
+     - 

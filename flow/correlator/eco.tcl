@@ -149,6 +149,14 @@ proc upsize_driver {net} {
     return 1
 }
 
+# The delay cells barred from each pass of the hold repair (see the repair below).
+set eco_hold_banned {
+    {}
+    {sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s4s_1
+     sky130_fd_sc_hd__dlymetal6s6s_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2}
+    {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*}
+}
+
 # A repeater halfway along such a net's route to its far loads: of the net's route guides clear of
 # the macros, the one whose centre is about as far from the driver as from the far loads' centre.
 # Each half then has half the wire's resistance and capacitance. Loads within split_near of the
@@ -335,7 +343,25 @@ if {$phase eq "repair"} {
         set split 0
         foreach net [slow_nets] { incr split [split_net $net $eco_split_cell $split] }
         puts "$eco_out: $split nets split by a repeater halfway along their route"
-        repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+        # Hold in up to three passes, each with shorter hold buffers than the one before. The resizer
+        # puts a hold buffer on a load pin only where the pin's setup slack on each edge is above the
+        # buffer's delay at ss, and picks the delay cell with the most delay for its area. A scan
+        # input fed by a flop with a clear takes the core reset's path through that clear arc on its
+        # falling edge, at about 1 ns of setup slack, below the 1.2 to 1.45 ns of that delay cell, so
+        # such inputs took none. On 2225c34's routed top one pass inserted 7 hold buffers and left
+        # hold at -0.011 ns at ss and -0.123 ns at ff, the second pass took it to +0.240 ns and
+        # -0.036 ns, and the third added 13 buffers; the pin left, u_record_builder/_211_/SCD, has
+        # 0.288 ns of setup slack on its falling edge (run record Release 11.0 build, Hold repair
+        # and the clear arcs).
+        foreach banned $eco_hold_banned {
+            if {min([worst_slack -min -corner ss], [worst_slack -min -corner ff]) >= $eco_hold_margin} break
+            set cells [get_lib_cells [lmap name $banned {string cat */ $name}]]
+            if {[llength $banned]} { set_dont_use $cells }
+            repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+            if {[llength $banned]} { unset_dont_use $cells }
+            puts [format "%s: hold repair with %d delay cells barred: hold WNS %.3f ns at ss, %.3f ns at ff" $eco_out \
+                [llength $banned] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+        }
         # Setup after hold, by sizing cells and swapping pins only: a resized cell keeps its nets, so
         # every wire's extracted parasitics still stand, and no new net is left to placement estimates.
         # The paths below the margin are logic in the candidate merge, with an or3_2 of 1.79 ns on

@@ -121,29 +121,44 @@ ss, -0.434 ns at tt and -0.321 ns at ff, `u_coincidence/_1734_/Q` into the
 scan input `u_hit_input/_1580_/SCD`; 14, 29 and 36 endpoints), on the port
 registers' spread (`u_hit_input/_1268_` 0.711 ns after the mean at ss, 72 of
 658 over 0.5 ns) and on the hold goal; and that partition's GDS has a met3
-antenna ratio of 3,115 against 2,774 on `net1028`. None of these is mended in
-a built layout yet:
+antenna ratio of 3,115 against 2,774 on `net1028`. Where each stands (run
+record Release 11.0 build, from Partition from the view, and the top's
+diodes):
 
 * The antenna fault is the kit's view of its diode (Correlator plan, Antenna
-  diodes in the cell view). With the flow's run-time view of the kit, the
-  partition rebuilt from an empty `build/` routed with 0 antenna nets and 0
-  violations, and `signoff run signoff/pattern_finder.toml` on that build
-  passed every check but `lock` (28 passed; setup +0.327 ns, hold +0.060 ns):
-  that build read the copy through `flow/common/settings.tcl`, a locked file,
-  which is now back as locked, with the view given by the Makefile. The lock
-  then passes (`signoff lock`); the partition has not been built and signed
-  off again since.
-* The top's build on that partition reached its global route (overflow 2,
-  functional setup +0.082 ns at ss, hold -0.199 ns at ss and -0.127 ns at ff,
-  1,103 s); its detailed route had 17 violations after iteration 24 when the
-  session ended, so nothing after it has run.
-* The ECO rounds now weigh hold at ss as well as ff. Why their hold repair
-  leaves the scan input above where it stood is not established;
-  `runs/trials/hold_delay_pins.tcl` (on the flow of this commit, against a
-  routed top) tries a delay cell beside each register pin that the repair
-  leaves, and has run only once, on the routed partition. The late
-  `u_hit_input` branch (slew and port spread) and the last round's split
-  repeater have no change in the flow yet.
+  diodes in the cell view). The partition built from an empty `build/` with
+  375bedb's flow, which reads the kit through the run-time view, routed with
+  0 antenna nets and 0 violations, and `signoff run
+  signoff/pattern_finder.toml` on it gave `SIGNOFF PASS pattern_finder: 29
+  passed` (setup +0.327 ns, hold +0.060 ns). The flow of the partition is the
+  same at the head, so this is the partition that the head builds.
+* The top: the antenna diode counted as a gate had hidden how many diodes its
+  long nets need. With the view, its global route stage stacked 4,679 diodes
+  on 523 nets, and on the detailed route of that build all 62 slew pins were
+  on four such nets; that route ended with 17 violations after 10,091 s and
+  its mending was stopped at 31. The global route stage now buffers every pin
+  that one diode cannot clear (228 pins); its global route then has 1,829
+  diodes, overflow 5, functional setup -0.461 ns at ss (`hit_first` through a
+  hold delay cell into `u_hit_input`) and hold -0.287 ns at ss and -0.135 ns
+  at ff. Its detailed route was running when this was written; nothing after
+  it has run on the head's flow.
+* Hold: the ECO rounds' hold repair left the scan inputs because their
+  falling edge carries the core reset's path through the launching flop's
+  clear arc, at about 1 ns of setup slack, less than the delay of the hold
+  cell that the resizer picks. The rounds now repair hold in three passes
+  with shorter hold cells each time; on the detailed route above that took
+  hold from -0.011 ns at ss and -0.123 ns at ff to +0.240 ns and -0.036 ns in
+  trial sessions, and the pin left has 0.288 ns of setup slack on its falling
+  edge.
+* Slew and the port registers' spread: the ECO rounds now size a slow net's
+  driver up, clock nets included, before they split what is still over; a
+  resized driver keeps its extracted wire, so its slew is timed in the same
+  round, which a split of the last round is not. On the detailed route above
+  the port registers were within 0.409 ns of the mean at ss. No ECO round has
+  run with these changes.
+* `runs/trials/hold_delay_pins.tcl`, a delay cell beside each register pin
+  that the repair leaves, runs at 375bedb on a routed database and has run
+  only once, on the routed partition.
 
 Known weaknesses and open items:
 
@@ -165,15 +180,13 @@ Known weaknesses and open items:
   the control reset's paths through the control registers into the `clk`
   domain are timed by the flow's repair and by flat timing alone
   (`flat-timing`, its control reset rows).
-* The new RTL's routed top has no finished ECO rounds yet (run record
-  Release 11.0 build, Build of the head's flow). After its first round it
-  misses functional setup by 0.078 ns and ff hold by 0.316 ns; that round's
-  hold repair left hold where the detailed route had it (-0.317 ns, on scan
-  paths from `u_coincidence` into `u_hit_input`), and why has not been read
-  yet. Hold
-  repair in the trees' stage and the global route runs with the test pins
-  free, where shift paths miss setup by several ns, so setup slack does not
-  hold it back on a functional path.
+* The new RTL's routed top has no finished ECO rounds yet. A scan input
+  whose launching flop has a clear can't take a hold cell longer than its
+  falling edge's setup slack through that clear arc; where that slack is
+  below the shortest buffer's delay, hold stays short (-0.036 ns at ff on
+  one pin in the trial above). Hold repair in the trees' stage and the global
+  route has the same limit and runs with the test pins free, where shift
+  paths miss setup by several ns.
 * The control-reset sweep (review finding E13) cannot tell a crossing with one
   beat masked from a masked one at the reset threshold of 4, except on the
   first crossing expected back at 0x1F.
@@ -203,7 +216,7 @@ the build and CI are in `runs/trials/`: `dataflow_trial_c.diff` and
 `cell_padding.diff` is a patch on f1d9b8b; the scripts in `route_mend/` run at
 f1d9b8b on that commit's failed route database (`8_route_failed.odb`), and
 `fresh_grt.tcl` at ed301ea on that commit's global-routed database, and
-`hold_delay_pins.tcl` at the head on the routed top's database. No ECO
+`hold_delay_pins.tcl` at 375bedb on a routed database. No ECO
 or metal patch of a layout is kept outside the flow.
 
 ## Building
