@@ -111,7 +111,7 @@ row, and the trials against those faults are in the same record.
 | ECO rounds (c1da8ab) | round 1: 1,009 cells added (diodes for the 261 antenna nets, 5 splits, 46 hold buffers, 28 cells upsized); its route ended after iteration 29 with 2 violations (3,794 s), and one mending session routed them to 0 (543 s); on the extracted wires functional setup -0.078 ns (TNS -0.20 ns) and ff hold -0.316 ns, 15 antenna nets and 15 slew pins left. Round 2 was in its detailed route when the session ended |
 | floorplan check, tree-check-negative | on this build: the floorplan check passed with its two utilization open items and rejected the flipped partition; the tree stage's bound rejected a hit register three delay cells late |
 | final stage, top sign-off, own checks but tree-check-negative, hand-off | not run on the new RTL |
-| CI | at bd25168, `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` in about 1,330 s; the commits since change the stages from the clock trees on, which CI does not run, and documents |
+| CI | at e9f89a7, `.ci/run` from a clean clone with an empty HOME: `ci: 9 passed, 0 failed` in about 1,700 s, beside the top's detailed route; CI does not run the top's stages from the clock trees on |
 
 A sign-off of b6a4ce2's flow run through all five ECO rounds, from a clean
 checkout, fails the top on slew (12 pins over 1 ns at ss, the worst the input
